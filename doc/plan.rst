@@ -1,0 +1,389 @@
+=====================
+Trough-MSK block plan
+=====================
+
+Trough-MSK generates the two key masks of the switcher's keyers. Software
+loads up to four spline boxes per lane into a descriptor SRAM. Once a frame
+the flattener turns every box into straight chords and stores them in the
+chord banks. On every line each crossing lane intersects its chords with the
+next line, sorts the crossings and writes spans into its span buffer. On the
+pixel clock the renderer turns the spans into two 10-bit soft-edged keys, two
+samples per clock. The block is one level, ``trough_msk``, on IHP SG13G2 with
+the kit's SRAM macros. Ports and registers are specified in the interface
+document (Trough-MSK interface).
+
+Because the block is hardened as a single level, timing is signed off flat on
+that level and there is no timing across a hierarchy to check.
+
+Parameters
+==========
+
+=========  =======  ==========================================================
+name       value    meaning
+=========  =======  ==========================================================
+LANES      4        crossing lanes, 3 to 5 allowed; each owns four boxes
+BOXES      16       4 x LANES boxes, global box b lives in lane b/4 as local
+                    box b mod 4
+CHAINS     8        scan chains (scan_in and scan_out width)
+=========  =======  ==========================================================
+
+Clocks, modes and resets
+========================
+
+=========  ==========  ==============================================
+clock      period      domain contents
+=========  ==========  ==============================================
+clk_core   7.518 ns    descriptor SRAM, flattener, chord banks, lanes,
+                       span buffer port A, core half of line control
+clk_pix    13.468 ns   timing inputs, pixel half of line control,
+                       renderer, span buffer port B, key output
+clk_ctl    20.0 ns     register port, register file, status
+=========  ==========  ==============================================
+
+The three clocks are asynchronous to one another. Setup uncertainty is 3% of
+each period (0.226, 0.405 and 0.600 ns) and hold uncertainty is 0.05 ns.
+Timing is signed off at slow_1p08V_125C and fast_1p32V_m40C with 5% OCV. The
+kit has no SRAM view at -40 C, so the fast corner pairs the cells'
+fast_1p32V_m40C with the SRAMs' fast_1p32V_m55C.
+
+Mode ``func`` holds scan_en and scan_mode at 0. Mode ``shift`` holds both at 1
+and runs every clock at 40 ns with 1.2 ns of setup uncertainty. Chains never
+mix clocks, so no lockup latches are needed.
+
+Each domain has an active-low reset (rst_core_n, rst_pix_n, rst_ctl_n).
+Assertion is asynchronous and release passes a two-stage synchronizer in the
+domain. With scan_mode at 1 the synchronizer is bypassed and the reset pin
+drives the flops directly.
+
+The flops that drive the descriptor SRAM's pins are the exception. A_MEN and
+A_WEN are cleared by a reset whose assertion is synchronized too, and the
+address, data and mask flops have no reset. An asynchronous reset landing in
+the macro's setup or hold window would otherwise let it write to a changing
+address, and descriptor contents must survive every reset.
+
+Reset of one domain alone
+-------------------------
+
+SRAM contents survive every reset. Every crossing returns to idle after a
+reset of either side. An event in flight when its source is reset can be
+lost, and one in flight when its destination is reset is delivered after the
+destination is released.
+
+=============  ==============================================================
+reset          effect
+=============  ==============================================================
+rst_core_n     The flattener stops and chords_valid clears, so every line is
+               keyed as zeros until the next complete run. Lanes go idle and
+               a line request in flight is lost, so the pixel side sees a late
+               line or a zero line. line_cycles measurement restarts. A
+               register access to the descriptor window waits (no reg_ack)
+               until the release.
+rst_pix_n      key_data and key_valid go to 0, the renderer's span tables and
+               the line control's pixel half clear. The next strobe after the
+               release is treated as a line that nobody requested.
+rst_ctl_n      Registers return to their reset values (flatten_hold = 1),
+               sticky status and the frame count clear, and no access is
+               acknowledged until the release. Since flatten_hold is set
+               again, no run starts until software clears it.
+=============  ==============================================================
+
+Number formats
+==============
+
+Descriptor
+----------
+
+The descriptor SRAM holds 12 words of 48 bits per box, box b at word 12b.
+
+=======  ========  ============================================================
+word     bits      field
+=======  ========  ============================================================
+k        15:0      x of control point k, signed, 3 fraction bits (Q12.3)
+k        31:16     y of control point k, signed, Q12.3
+0        47:32     box attributes
+1..11    47:32     unused, stored and read back
+=======  ========  ============================================================
+
+Segment s (0 to 3) uses points 3s, 3s+1, 3s+2 and (3s+3) mod 12 as P0 to P3.
+
+Box attributes:
+
+======  ===========  =========================================================
+bits    name         meaning
+======  ===========  =========================================================
+0       enable       box takes part in the key
+1       fill_rule    0 even-odd, 1 nonzero
+3:2     combine      0 union (max), 1 intersect (min), 2 subtract, 3 add
+4       key_a        box is combined into key A
+5       key_b        box is combined into key B
+9:6     softness     ramp width is 2^s pixels; codes above 10 act as 10
+15:10   reserved     stored, no effect
+======  ===========  =========================================================
+
+Line sampling
+-------------
+
+Line L is sampled at y = L + 0.5, that is at 8L + 4 in Q12.3 units. A chord
+from (x0, y0) to (x1, y1) crosses line L when min(y0, y1) <= 8L + 4 <
+max(y0, y1), so a horizontal chord never crosses. Pixel column c is sampled
+at x = c + 0.5.
+
+Forward differencing
+--------------------
+
+Each segment is stepped in 32 chords. With the cubic's power-basis
+coefficients
+
+* a = -P0 + 3 P1 - 3 P2 + P3
+* b = 3 P0 - 6 P1 + 3 P2
+* c = -3 P0 + 3 P1
+
+the flattener keeps, per coordinate, integer accumulators scaled by 2^15
+(exact, no rounding):
+
+* D = P0 * 2^15
+* E1 = a + b * 2^5 + c * 2^10
+* E2 = 6 a + b * 2^6
+* E3 = 6 a
+
+Point k (0 to 32) is (D_k + 2^14) >> 15, arithmetic, after k steps of
+D += E1, E1 += E2, E2 += E3. Point 32 equals P3. Chord k of the segment runs
+from point k to point k + 1. Accumulators of 36 bits hold every value that
+16-bit coordinates produce.
+
+Chord word
+----------
+
+Chord c (0 to 127) of box b, with c = 32 s + k, is written to bank c mod 2 of
+lane b / 4 at address 64 (b mod 4) + c / 2.
+
+======  ===========  =========================================================
+bits    name         meaning
+======  ===========  =========================================================
+0       valid        chord crosses at least one line 0 to 2047
+1       dir          1 when y1 > y0 (downward), 0 otherwise
+12:2    first        first line crossed, 0 to 2047
+23:13   last         last line crossed, 0 to 2047
+43:24   x_first      x at line ``first``, signed, 7 fraction bits (Q13.7)
+63:44   slope        x change per line, signed Q13.7
+======  ===========  =========================================================
+
+The flattener computes, with dx = x1 - x0 and dy = y1 - y0 in Q12.3 units:
+
+* lo end: the end point with the smaller y, (xl, yl); yh is the larger y
+* first = max((yl + 3) >> 3, 0) and last = min((yh - 5) >> 3, 2047)
+* valid = box enabled, dy != 0 and first <= last; an invalid chord is written
+  as an all-zero word
+* slope = sign(dx) sign(dy) min(floor(|dx| 2^7 / |dy|), 2^19 - 1)
+* x_first = sat20((xl << 4) + (((8 first + 4 - yl) * slope) >> 3))
+
+where >> is an arithmetic shift and sat20 saturates to the signed 20-bit
+range.
+
+Crossing
+--------
+
+For line L with first <= L <= last of a valid chord, the lane computes
+X = x_first + (L - first) * slope in Q.7 with at least 32 bits, and the
+crossing column xc = sat16((X + 63) >> 7). Pixel column c lies inside a span
+[xl, xr) when xl <= c < xr, so c + 0.5 has passed the left crossing and not
+the right one.
+
+Sorting and spans
+-----------------
+
+Crossings of one box reach the sorter in chord order (address ascending,
+bank 0 before bank 1 at each address). The sorter keeps them ascending by xc
+and places a new crossing after any equal one. It holds 16 crossings; a 17th
+or later crossing of the box on the line is dropped. Twelve is the most that
+four cubic segments can give, so only rounding reaches the limit.
+
+The span former walks the sorted crossings from the left:
+
+* even-odd: inside toggles at each crossing;
+* nonzero: a count adds 1 for dir = 1 and subtracts 1 for dir = 0, and inside
+  is count != 0.
+
+A span opens where inside becomes true and closes where it becomes false. A
+span of zero width is kept. A span still open after the last crossing is
+closed at 32767, the largest x code, so that no ramp appears inside the
+picture. At most 8 spans arise from 16 crossings.
+
+Span buffer
+-----------
+
+Each lane's span buffer holds four line slots of 64 words, line L in slot
+L mod 4 at addresses 64 (L mod 4) to 64 (L mod 4) + 63. Local box j has its
+header at offset 16 j and its spans at offsets 16 j + 1 to 16 j + 8.
+
+=======  ======  ===========================================================
+word     bits    field
+=======  ======  ===========================================================
+header   15:0    attributes of the box as loaded by the flattener
+header   19:16   span count, 0 to 8
+header   31:20   zero
+span     15:0    left edge xl, signed column
+span     31:16   right edge xr, signed column
+=======  ======  ===========================================================
+
+When chords_valid is clear the lane writes all four headers as zero and no
+spans.
+
+Key value
+---------
+
+Column c of box b inside its span [xl, xr) gets the coverage
+
+* d = min(c - xl, xr - 1 - c)
+* v = min(1023, (d + 1) << (10 - s)), s the softness code clamped to 10
+
+and v = 0 outside every span or when the span count is 0. Pair p (0 to 959)
+holds columns 2p and 2p + 1.
+
+Each key starts at 0 and folds the boxes in box order 0 to 15. A box takes
+part in key A when enable and key_a are set, and in key B when enable and
+key_b are set. For a taking part box with coverage v:
+
+=========  ==================================
+combine    new key
+=========  ==================================
+union      max(k, v)
+intersect  min(k, v)
+subtract   max(k - v, 0)
+add        min(k + v, 1023)
+=========  ==================================
+
+key_data carries key A of column 2p in bits 9:0, key A of column 2p + 1 in
+19:10, key B of column 2p in 29:20 and key B of column 2p + 1 in 39:30.
+
+Units and pipeline
+==================
+
+================  =========  ==================================================
+unit              clock      function
+================  =========  ==================================================
+reg_if            clk_ctl    register port, control and status, frame count,
+                             line_cycles_max, clk_ctl half of every crossing
+reg_bridge_core   clk_core   clk_core half of the register bridge
+flattener         clk_core   reads boxes, forward-differences, divides, writes
+                             chord banks and lane attribute registers; owns the
+                             descriptor SRAM
+lane (x LANES)    clk_core   reads its two chord banks, crossing units, queue,
+                             sorter, span former, span buffer writer
+line_ctl_pix      clk_pix    timing inputs, line request, line-done receive
+line_ctl_core     clk_core   line request to the lanes, line-done, line cycle
+                             measurement, frame start to the flattener
+renderer          clk_pix    span table load, span walk, ramp, combine, keys
+================  =========  ==================================================
+
+Flattener
+---------
+
+A run is started by a frame start (vid_frame, passed from clk_pix) when
+flatten_hold, as seen in clk_core, is clear. The run first waits until every
+lane is idle (at most 656 cycles), clears chords_valid and takes the chord
+banks. For every box b of 0 to BOXES - 1 it reads the box's 12 descriptor
+words, copies the attributes into the lane's attribute register for the box,
+and writes all 128 chord words of the box, with valid clear when the box is
+disabled. At the end it sets chords_valid, releases the banks and sends the
+run-done event. A run must end within 39,400 clk_core cycles of its start
+(20 lines of 1080p60), waiting included.
+
+A frame start during a run, or while one waits for idle lanes, restarts the
+run from box 0 and sends the flatten_overrun event. A frame start while
+flatten_hold is set is ignored. hold_taken is 1 in clk_core when flatten_hold
+is set and no run is waiting or active. Software sets flatten_hold, waits
+until the status shows hold_taken, and only then rewrites descriptors. Since
+a frame start is passed to clk_core before a run begins, a run that it starts
+shows as flattening before hold_taken can rise.
+
+Register accesses to the descriptor window reach the flattener through the
+register bridge. The flattener's own reads have priority, and an access waits
+for a cycle in which the flattener does not read the SRAM.
+
+chords_valid is cleared by rst_core_n and at the start of each run, and set at
+its end. While it is clear every lane answers a line request with zero
+headers.
+
+Lane
+----
+
+A line request for line L is accepted by every lane at once when all are
+idle; line_ctl_core holds a request that arrives while they are busy, and a
+newer one replaces it. For each local box j the lane reads its two banks at
+addresses 64 j to 64 j + 63, one address a clock. Read data is captured in the
+bank wrapper's output register, straight from the macro pins. Two crossing
+units, one per bank, test first <= L <= last and valid and compute xc in a
+pipelined multiply-add. A crossing queue passes at most one crossing a clock
+to the sorter, and reading pauses while the queue cannot take two more. The
+sorter's compare-and-shift loop accepts one crossing a clock; it is the
+lane's critical loop and keeps 1.0 ns of setup slack at the slow corner.
+
+Once the box's crossings are sorted, the span former writes the spans and
+then the header to slot L mod 4 of the span buffer. After the fourth box the
+lane signals done. The lane must finish a line within 656 core cycles for
+boxes of at most 16 crossings each.
+
+Line control
+------------
+
+The timing inputs are registered next to their pins. On a strobe
+(vid_line_start) with vid_line = L, line_ctl_pix passes the strobe and L to
+the renderer and requests line L + 1 (modulo 2048) from the core side. A
+vid_frame seen with a strobe sends a frame start to clk_core. line_ctl_core
+issues the request to the lanes, counts core cycles until every lane is done,
+keeps the count for line_cycles_max and returns line-done with the line
+number. A request that arrives while the lanes are busy is held, and a newer
+one replaces it.
+
+Renderer
+--------
+
+On line-done for line M the renderer loads the header and spans of every box
+from slot M mod 4 of each lane's span buffer into its span table, one word a
+clock per lane (36 clocks), but only once the current line's 960 pairs have
+left. The line is ready once the load is complete.
+
+On the strobe for line L the renderer starts line L if L is the ready line.
+If L was requested (it is the line after the previous strobe's) and is not
+ready, the line is output as zeros and the late_line event is sent; a load
+still running is abandoned. A line that nobody requested, such as the first
+line of a frame, is output as zeros without late_line. key_valid is high for
+exactly 960 pairs from the first pair.
+
+The first key pair leaves at most 8 pixel clocks after the strobe: with the
+strobe sampled at the pin register by edge E, key_valid is high after edge
+E + 8 at the latest. The bench reports the count as ``FIGURE key_latency``.
+
+Clock gating
+------------
+
+Clock gates wrap sg13g2_slgcp_1, with the test enable on scan_en. Each lane is
+gated when idle, the flattener outside its run and register accesses, and the
+renderer's span tables outside their load.
+
+Crossings
+=========
+
+Single-bit levels pass two-flop synchronizers (flatten_hold into clk_core;
+flattening, hold_taken and chords_valid into clk_ctl). Every other transfer is
+a four-phase request and acknowledge whose request and acknowledge pass
+two-flop synchronizers and whose payload is held stable under the request:
+
+=====================  =================  ====================================
+transfer               direction          payload
+=====================  =================  ====================================
+register bridge        clk_ctl - clk_core address, write, data; read data back
+line request           clk_pix - clk_core line number
+line-done              clk_core - clk_pix line number
+frame start            clk_pix - clk_core none
+run-done event         clk_core - clk_ctl none
+flatten_overrun event  clk_core - clk_ctl none
+late_line event        clk_pix - clk_ctl  none
+line cycle report      clk_core - clk_ctl 16-bit cycle count
+=====================  =================  ====================================
+
+Status events set sticky bits in clk_ctl that clear on read. An event that
+arrives in the cycle of the clearing read sets the bit again after the clear.
+Toggles are not used, because a reset of one side alone would read as an
+event.
