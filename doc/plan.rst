@@ -362,6 +362,20 @@ Clock gates wrap sg13g2_slgcp_1, with the test enable on scan_en. Each lane is
 gated when idle, the flattener outside its run and register accesses, and the
 renderer's span tables outside their load.
 
+Video timing
+============
+
+vid_line_start is a one-clock strobe at the start of every line, with vid_line
+carrying the raster line number. vid_frame is a one-clock pulse that comes
+with the strobe of line 0. Box y coordinates use the same numbering, so no
+line offset is kept inside the block. The block takes the rising edge of each
+registered input, so a level held longer still counts once.
+
+Line L is requested at the strobe of line L - 1, so the first line of a frame
+is never requested and is keyed as zeros. A run started by vid_frame ends
+within 20 lines, and lines requested during it are answered with empty spans.
+Boxes must therefore start at least 21 lines after the frame start.
+
 Crossings
 =========
 
@@ -387,3 +401,56 @@ Status events set sticky bits in clk_ctl that clear on read. An event that
 arrives in the cycle of the clearing read sets the bit again after the clear.
 Toggles are not used, because a reset of one side alone would read as an
 event.
+
+Sizes and margins
+=================
+
+Line and frame budgets
+----------------------
+
+A 1080p60 line lasts 1 / (1125 x 60 Hz) = 14.815 us, which is 1,970 clk_core
+cycles and 1,100 clk_pix cycles at two samples a clock. The lanes must finish a
+line within a third of it, 656 core cycles, so that a late request still
+completes long before the renderer loads the spans. Four boxes of 64 reads
+each take 256 cycles of reading, and the pipeline, sort drain and span writes
+of each box add the rest.
+
+A run may take 20 lines, 39,400 core cycles, including up to 656 cycles of
+waiting for idle lanes. At 16 boxes (2,048 chords) that allows about 18
+cycles a chord, and at 20 boxes about 15, so the inverse slope needs more than
+one radix-2 divider.
+
+The renderer loads 36 words a lane (four headers and 32 spans) in the
+horizontal blanking, 140 pixel clocks at 1080p60 (1,100 clocks less 960
+active pairs). With two clocks of read latency the load takes 38 clocks.
+
+The key latency budget of 8 pixel clocks is spent as one clock in the pin
+register, one for the strobe's edge detection and at most six in the
+renderer, output register included.
+
+The descriptor SRAM holds 256 / 12 = 21 boxes, enough for five lanes.
+
+Read path
+---------
+
+A chord bank read leaves 7.518 - 0.226 (uncertainty) - 5.57 (access time with
+5% derate) - 0.33 (scan flop setup) = 1.39 ns for the wire from the macro pin
+to the capture register and for clock skew. The capture register sits in the
+bank channel next to the pins, and no logic precedes it.
+
+The macros' clock pins may be balanced up to 0.5 ns early. This mainly serves
+hold, because A_DIN, A_BM and A_ADDR need 0.4 to 1.05 ns of hold at the slow
+corner. A_MEN and A_WEN need up to 0.97 ns of setup, so they come straight
+from flops and are budgeted against the early clock.
+
+The sorter's compare-and-shift loop closes with at least 1.0 ns of setup
+slack at the slow corner, kept for the first late change (a gate on its
+insert enable).
+
+Outline
+-------
+
+The 13 macros cover 1.201 mm2. With a first estimate of 0.85 mm2 of standard
+cells after scan replacement, spare cells included, 56% utilization needs a
+core of 3.66 mm2, which at 3:2 is about 2.34 x 1.56 mm. The outline is fixed
+at RTL freeze from the measured cell area.
