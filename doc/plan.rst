@@ -75,7 +75,8 @@ reset          effect
 rst_core_n     The flattener stops and chords_valid clears, so every line is
                keyed as zeros until the next complete run. Lanes go idle and
                a line request in flight is lost, so the pixel side sees a late
-               line or a zero line. line_cycles measurement restarts. A
+               line or a zero line. flattening, hold_taken and chords_valid
+               read 0 while the reset is asserted. line_cycles measurement restarts. A
                register access to the descriptor window waits (no reg_ack)
                until the release.
 rst_pix_n      key_data and key_valid go to 0, the renderer's span tables and
@@ -289,9 +290,10 @@ disabled. At the end it sets chords_valid, releases the banks and sends the
 run-done event. A run must end within 39,400 clk_core cycles of its start
 (20 lines of 1080p60), waiting included.
 
-A frame start during a run, or while one waits for idle lanes, restarts the
-run from box 0 and sends the flatten_overrun event. A frame start while
-flatten_hold is set is ignored. hold_taken is 1 in clk_core when flatten_hold
+A frame start while flatten_hold (as seen in clk_core) is set is ignored,
+even during a run, which then finishes. Otherwise a frame start during a run,
+or while one waits for idle lanes, restarts the run from box 0 and sends the
+flatten_overrun event. hold_taken is 1 in clk_core when flatten_hold
 is set and no run is waiting or active. Software sets flatten_hold, waits
 until the status shows hold_taken, and only then rewrites descriptors. Since
 a frame start is passed to clk_core before a run begins, a run that it starts
@@ -329,8 +331,8 @@ Line control
 
 The timing inputs are registered next to their pins. On a strobe
 (vid_line_start) with vid_line = L, line_ctl_pix passes the strobe and L to
-the renderer and requests line L + 1 (modulo 2048) from the core side. A
-vid_frame seen with a strobe sends a frame start to clk_core. line_ctl_core
+the renderer and requests line L + 1 (modulo 2048) from the core side. The
+rising edge of the registered vid_frame sends a frame start to clk_core. line_ctl_core
 issues the request to the lanes, counts core cycles until every lane is done,
 keeps the count for line_cycles_max and returns line-done with the line
 number. A request that arrives while the lanes are busy is held, and a newer
@@ -346,8 +348,8 @@ left. The line is ready once the load is complete.
 
 On the strobe for line L the renderer starts line L if L is the ready line.
 If L was requested (it is the line after the previous strobe's) and is not
-ready, the line is output as zeros and the late_line event is sent; a load
-still running is abandoned. A line that nobody requested, such as the first
+ready, the line is output as zeros and the late_line event is sent. A load
+still running when any strobe arrives is abandoned. A line that nobody requested, such as the first
 line of a frame, is output as zeros without late_line. key_valid is high for
 exactly 960 pairs from the first pair.
 

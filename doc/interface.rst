@@ -1,0 +1,430 @@
+====================
+Trough-MSK interface
+====================
+
+trough_msk is the single level of the Trough-MSK block. It takes the raster
+timing of the picture on clk_pix and returns two 10-bit key masks, two samples
+a clock, on the same clock. Software loads the spline boxes and reads the
+status through a 32-bit register port on clk_ctl. The spline arithmetic, the
+chord banks and the lanes run on clk_core. The three clocks are asynchronous
+to one another. Number formats, units and crossings are given in the block
+plan (Trough-MSK block plan).
+
+Ports
+=====
+
+The widths below are those of the default parameters (LANES = 4,
+CHAINS = 8). Only scan_in and scan_out depend on a parameter, with a width of
+CHAINS.
+
+==============  ===  =====  ============  =====  ===========
+port            dir  width  clock         edge   budget (ns)
+==============  ===  =====  ============  =====  ===========
+clk_core        in   1                    south
+rst_core_n      in   1      asynchronous  south
+clk_ctl         in   1                    north
+rst_ctl_n       in   1      asynchronous  north
+reg_req         in   1      clk_ctl       north  in 10.0
+reg_write       in   1      clk_ctl       north  in 10.0
+reg_addr        in   12     clk_ctl       north  in 10.0
+reg_wdata       in   32     clk_ctl       north  in 10.0
+reg_ack         out  1      clk_ctl       north  out 10.0
+reg_rdata       out  32     clk_ctl       north  out 10.0
+clk_pix         in   1                    east
+rst_pix_n       in   1      asynchronous  east
+vid_frame       in   1      clk_pix       east   in 6.0
+vid_line_start  in   1      clk_pix       east   in 6.0
+vid_line        in   11     clk_pix       east   in 6.0
+key_data        out  40     clk_pix       east   out 5.4
+key_valid       out  1      clk_pix       east   out 5.4
+scan_en         in   1      static        south
+scan_mode       in   1      static        south
+scan_in         in   8      chain clock   south
+scan_out        out  8      chain clock   south
+==============  ===  =====  ============  =====  ===========
+
+An input budget is the delay outside the block from the clock edge to the
+pin. It is at most the figure given and at least 0. An output budget is the
+setup time that the receiver needs before the next clock edge, and the
+receiver's hold requirement is 0. With the setup uncertainty of each clock
+taken off, 7.063 ns are left from a vid_* pin to its register, 7.663 ns from
+the clk_pix edge to the key_* pins, and 9.4 ns for each reg_* path, clock
+insertion delay included. Reset and scan ports have no budget. Every port is
+constrained with an sg13g2_buf_4 driver and a 10 fF load.
+
+Resets and test modes
+---------------------
+
+Each domain has its own active-low reset (rst_core_n, rst_pix_n and
+rst_ctl_n). Assertion acts at once, without a clock. Release passes a
+two-stage synchronizer, so the domain leaves reset on the second rising edge
+of its clock after the pin rises. The resets may be asserted and released in
+any order and alone. Their effects are given in the section Requests that
+meet.
+
+=====  =======  =========  ========================================
+mode   scan_en  scan_mode  clocks
+=====  =======  =========  ========================================
+func   0        0          clk_core 7.518 ns, clk_pix 13.468 ns,
+                           clk_ctl 20.0 ns
+shift  1        1          every clock at 40 ns
+=====  =======  =========  ========================================
+
+With scan_mode at 1 the reset synchronizers are bypassed and each reset pin
+drives its flops directly. scan_en is also the test enable of every clock
+gate. There are CHAINS scan chains, and each chain runs on one clock. The
+chains are stitched in the layout, and the RTL drives scan_out with 0.
+
+Key output
+----------
+
+key_data carries one pair of columns, 2p and 2p + 1, for each of the two
+keys. Key values are unsigned, with 0 for no key and 1023 for full key.
+
+=====  =========================
+bits   content
+=====  =========================
+9:0    key A, column 2p
+19:10  key A, column 2p + 1
+29:20  key B, column 2p
+39:30  key B, column 2p + 1
+=====  =========================
+
+key_data has no defined value while key_valid is low.
+
+Video timing
+============
+
+vid_line_start is a strobe, high for one clk_pix cycle at the start of every
+line, and vid_line carries the raster line number (0 to 2047) in the same
+cycle. vid_frame is a one-clock pulse in the cycle of the strobe of line 0.
+Box y coordinates use the same numbering, and line L is sampled at
+y = L + 0.5. The three inputs are registered next to their pins, and the
+block acts on the rising edge of each registered strobe, so a level that is
+held high for longer counts once. A frame start is taken only from a vid_frame
+that comes with a strobe.
+
+The block is sized for 1080p60, with strobes 1,100 clk_pix cycles apart and
+1,125 lines a frame (Trough-MSK block plan, Sizes and margins). Longer lines
+only add margin. Strobes closer than 1,100 cycles are outside this
+specification.
+
+Every strobe produces one line of key. key_valid is high for 960 consecutive
+clk_pix cycles, which carry pairs 0 to 959 (columns 0 to 1919) in order. When
+the strobe is registered at the pin by edge E, key_valid is high after edge
+E + 8 at the latest. Verification reports this count as the figure
+key_latency, and its limit is 8.
+
+The line that follows a strobe is requested from clk_core at that strobe, so
+line L is requested at the strobe of line L - 1 and the first line of a frame
+is never requested. A run started by vid_frame ends within 20 lines, and the
+lines requested during it are answered with empty spans. Boxes must therefore
+lie on line 21 or later. A line is sent as zeros, with key_valid as usual, in
+these cases:
+
+==============================================================  =========
+case                                                            late_line
+==============================================================  =========
+the first line of a frame (never requested)                     not set
+the first strobe after the release of rst_pix_n                 not set
+chords_valid clear (before the first run, during a run, after   not set
+rst_core_n until the next run completes)
+a requested line that is not ready at its strobe                set
+==============================================================  =========
+
+Register port
+=============
+
+Every register port signal is sampled and driven on the rising edge of
+clk_ctl. An access runs as follows:
+
+#. The master raises reg_req together with reg_write, reg_addr and, for a
+   write, reg_wdata. It holds all four stable and never drops reg_req until
+   it sees reg_ack.
+#. The block asserts reg_ack for exactly one cycle. For a read, reg_rdata is
+   valid in that cycle and only then. A write has taken effect in its register
+   when reg_ack is asserted, and a descriptor write has been performed in the
+   SRAM.
+#. The master then drops reg_req and keeps it low for at least one cycle, so
+   that at least one rising edge samples it low, before the next access.
+
+The block registers reg_req next to the pin and starts a new access only after
+the registered reg_req has been seen low since the last reg_ack. A reg_req
+that stays high after reg_ack therefore never starts a second access. The
+number of cycles to reg_ack is not fixed. Accesses to the descriptor window
+cross to clk_core and wait for a cycle in which the flattener does not read
+the SRAM.
+
+reg_ack stays low while the logic behind the addressed register is in reset.
+No access is acknowledged while rst_ctl_n is asserted, and an access to the
+descriptor window waits for the release of rst_core_n and is then performed.
+An access that has not been acknowledged when rst_ctl_n is asserted starts
+afresh after the release if reg_req is still high. A descriptor write of such
+an access may have been performed already.
+
+Register map
+============
+
+reg_addr is a word address of 12 bits, and every register is 32 bits wide.
+
+============  =================  ======  ===========  ===========
+address       register           access  reset value  reset by
+============  =================  ======  ===========  ===========
+0x000-0x1FF   descriptor window  RW      none         none
+0x200-0x7FF   reserved           RO      0x00000000
+0x800         control            RW      0x00000001   rst_ctl_n
+0x801         status             RO, RC  0x00000000   rst_ctl_n
+0x802         frame_count        RO      0x00000000   rst_ctl_n
+0x803         line_cycles        RC      0x00000000   rst_ctl_n
+0x804-0xFFF   reserved           RO      0x00000000
+============  =================  ======  ===========  ===========
+
+======  =============================================================
+access  meaning
+======  =============================================================
+RW      read and write
+RO      read only, a write is acknowledged and ignored
+RC      read only, a read returns the value and then clears it
+======  =============================================================
+
+Reserved addresses and reserved bits read 0, and writes to them are
+acknowledged and ignored.
+
+Descriptor window
+-----------------
+
+reg_addr[8:1] selects the 48-bit descriptor word w (0 to 255) and reg_addr[0]
+selects its half. Box b takes words 12b to 12b + 11, that is register
+addresses 24b to 24b + 23, and control point k of box b (0 to 11) is word
+12b + k. The attributes of box b are therefore at address 24b + 1. Words
+12 x BOXES to 255 (addresses 0x180 to 0x1FF with LANES = 4) are stored and
+read back but not used.
+
+====  =========  =========  ===========================================  ======
+half  data bits  word bits  field                                        access
+====  =========  =========  ===========================================  ======
+0     15:0       15:0       x of point k, signed Q12.3                   RW
+0     31:16      31:16      y of point k, signed Q12.3                   RW
+1     15:0       47:32      attributes in word 12b, unused and stored    RW
+                            in the other words
+1     31:16      none       reserved                                     RO
+====  =========  =========  ===========================================  ======
+
+A write changes only the addressed half. The descriptor SRAM has no reset
+value. Its contents are random after power-up and survive every reset.
+
+=====  =========  ===========================================================
+bits   field      value
+=====  =========  ===========================================================
+0      enable     1 when the box takes part in the key
+1      fill_rule  0 even-odd, 1 nonzero
+3:2    combine    0 union, 1 intersect, 2 subtract, 3 add
+4      key_a      1 when the box is combined into key A
+5      key_b      1 when the box is combined into key B
+9:6    softness   ramp width of 2^s pixels, codes above 10 act as 10
+15:10  reserved   stored and read back, no effect
+=====  =========  ===========================================================
+
+The arithmetic behind these fields is given in the block plan (Trough-MSK
+block plan, Number formats). Points and attributes take effect at the end of
+the next complete run.
+
+Control (0x800)
+---------------
+
+=====  ============  ======  =====  =============================================
+bits   field         access  reset  meaning
+=====  ============  ======  =====  =============================================
+0      flatten_hold  RW      1      1 keeps the chords of the last run, and a
+                                    frame start then starts no run
+31:1   reserved      RO      0
+=====  ============  ======  =====  =============================================
+
+flatten_hold reaches clk_core through a two-flop synchronizer. It does not
+stop a run that waits or is active, which goes on to its end.
+
+Status (0x801)
+--------------
+
+=====  ===============  ======  =====  =======================================
+bits   field            access  reset  meaning
+=====  ===============  ======  =====  =======================================
+0      flattening       live    0      a run waits for idle lanes or is active
+1      hold_taken       live    0      clk_core has taken flatten_hold, and no
+                                       run waits or is active
+2      chords_valid     live    0      the chord banks hold the result of a
+                                       complete run
+3      late_line        RC      0      a requested line was not ready at its
+                                       strobe and was sent as zeros
+4      flatten_overrun  RC      0      a frame start came during a run or its
+                                       wait, and the run restarted from box 0
+5      reserved         RO      0      kept free for a later sticky bit
+31:6   reserved         RO      0
+=====  ===============  ======  =====  =======================================
+
+A live bit shows its clk_core level through a two-flop synchronizer, about
+two clk_ctl cycles late, and reads 0 for the first cycles after rst_ctl_n.
+The live bits are synchronized one by one, so a read taken while they change
+can show a combination that never existed in clk_core. Bits 3 and 4 are
+sticky. An event sets its bit, and a read of status returns the bit and
+clears it.
+
+Frame count (0x802)
+-------------------
+
+=====  ===========  ======  =====  ============================================
+bits   field        access  reset  meaning
+=====  ===========  ======  =====  ============================================
+15:0   frame_count  RO      0      completed runs since rst_ctl_n, wrapping
+                                   from 0xFFFF to 0
+31:16  reserved     RO      0
+=====  ===========  ======  =====  ============================================
+
+Line cycles (0x803)
+-------------------
+
+=====  ===============  ======  =====  ========================================
+bits   field            access  reset  meaning
+=====  ===============  ======  =====  ========================================
+15:0   line_cycles_max  RC      0      most clk_core cycles that any line took
+                                       since the last read, saturating at
+                                       0xFFFF
+31:16  reserved         RO      0
+=====  ===============  ======  =====  ========================================
+
+A line's count runs from the cycle in which the lanes are started
+(lane_start) through the last cycle in which any lane is busy, and both are
+counted. Lines answered with empty spans are counted as well. A line that
+rst_core_n interrupts is not reported. Each count reaches clk_ctl through a
+handshake a few cycles after the line ends. The lanes are designed to finish
+a line in at most 656 clk_core cycles, and verification reports the largest
+count as the figure line_cycles with that limit.
+
+Software sequences
+==================
+
+Initial load
+------------
+
+After power-up flatten_hold is 1 and the descriptors are random, so no run
+starts and every line is sent as zeros. The descriptors are loaded as
+follows:
+
+#. Write the attributes of every box 0 to BOXES - 1 (address 24b + 1). An
+   unused box is written as 0, which disables it.
+#. Write the x and y of the 12 points of every enabled box (half 0 of each of
+   its words).
+#. Write 0 to control to clear flatten_hold.
+
+The next frame start then starts a run. When it ends, chords_valid reads 1,
+frame_count steps and the keys show the boxes. The points of a disabled box
+and the upper halves of words 12b + 1 to 12b + 11 need not be written.
+
+Rewrite
+-------
+
+Boxes are changed while the keys run on the chords of the last run:
+
+#. Write 1 to control to set flatten_hold.
+#. Read status until hold_taken is 1. A run that waits or is active at this
+   point, including one started by a frame start that was already on its way,
+   goes on to its end first, and flattening reads 1 meanwhile.
+#. Write the new attributes and points.
+#. Write 0 to control to clear flatten_hold.
+
+The next frame start flattens the new descriptors. Descriptors written while
+flatten_hold is clear, or before hold_taken has been read as 1, can be
+flattened half old and half new. After flatten_hold is cleared, status must
+show hold_taken as 0 before flatten_hold is set again, because hold_taken can
+still show the 1 of the previous hold for a few cycles.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - a register access to the descriptor window and a flattener read of the
+       descriptor SRAM in the same cycle
+     - The flattener reads first. The access waits for the first cycle in
+       which the flattener does not read the SRAM, and reg_ack comes that much
+       later.
+   * - a descriptor write and a read of the same word
+     - They take effect in their order of arrival at the port. The register
+       port takes one access at a time, so a read started after a write's
+       reg_ack returns the new data. A flattener read of the word in the
+       cycle in which a register write arrives returns the old data, because
+       the flattener goes first.
+   * - a run and the lanes on the chord banks
+     - A run waits until every lane is idle (at most 656 clk_core cycles) and
+       holds line starts while it waits. A request that arrives meanwhile is
+       held, and started once the run has taken the banks. During the run
+       chords_valid is clear, and the lanes read no bank and answer every
+       request with zero headers. The flattener therefore never writes a bank
+       that a lane reads.
+   * - the lanes (port A, clk_core) and the renderer (port B, clk_pix) on a
+       span buffer
+     - The lanes write slot L mod 4 only after the request for line L, and
+       the renderer reads slot M mod 4 only after line-done for line M and
+       before the strobe of line M. Lines are requested in order, so the
+       slot of line M + 4 is written only after the strobe of line M + 3, and
+       the two ports never address the same word at once. Their order is
+       free. Both ports may access the macro in the same cycle, with either
+       clock edge first, and no arbitration is needed. At a frame wrap line
+       1125 (never shown) and line 1 share slot 1 one strobe apart. The load
+       of line 1125 ends at most 1,006 cycles after the strobe of line 1124
+       (8 + 960 + 38), before the strobe of line 0, which requests line 1.
+   * - a line request while the lanes are busy
+     - The request is held in clk_core, and a newer one replaces a held one.
+       A replaced line is not computed, so at its strobe it is sent as zeros
+       and late_line is set.
+   * - vid_frame during a run or while a run waits for idle lanes
+     - The run restarts from box 0 and flatten_overrun is set. chords_valid
+       stays clear, and frame_count counts only the run that completes.
+   * - vid_frame while flatten_hold is set in clk_core
+     - The frame start is ignored and flatten_overrun is not set. A run that
+       already waits or is active goes on to its end.
+   * - a status event in the cycle in which a read clears its bit
+     - The read returns the bit without the event, and the bit is set again
+       after the clear, so the next read shows it. A line count that reaches
+       clk_ctl in the clearing cycle of line_cycles is kept in the same way,
+       and the register then holds that count.
+   * - reg_req held high after reg_ack
+     - No second access starts. The block waits until its registered reg_req
+       has been seen low, so a clear-on-read register is never read twice by
+       one access.
+
+Reset of one domain alone
+-------------------------
+
+An event in flight when its source is reset can be lost, and one in flight
+when its destination is reset is delivered after the destination's release.
+
+==========  ==================================================================
+reset       effect at the ports
+==========  ==================================================================
+rst_core_n  A run in progress stops and is not counted, and chords_valid and
+            flattening read 0. Every line is sent as zeros until a run
+            completes after the release, which needs a frame start with
+            flatten_hold clear. Lines requested shortly before or during the
+            reset can be late, and late_line is then set. A descriptor access
+            gets no reg_ack until the release, while the other registers
+            answer as usual. The line in progress is not counted in
+            line_cycles_max.
+rst_pix_n   key_data and key_valid go to 0 at once, and key_valid stays low
+            until the first strobe after the release. That line is sent as
+            zeros without late_line, and the line that it requests is keyed
+            as usual. vid_* are ignored during the reset, so a vid_frame then
+            starts no run. The register port is not affected.
+rst_ctl_n   No access is acknowledged until the release. flatten_hold returns
+            to 1, and late_line, flatten_overrun, frame_count and
+            line_cycles_max return to 0. The keys go on from the chords of the
+            last run, a run in progress goes on to its end, and no run starts
+            until software clears flatten_hold. A run-done, overrun,
+            late_line or line count in flight is delivered after the release,
+            so frame_count or a sticky bit can change right after it for
+            something that happened before it.
+==========  ==================================================================
