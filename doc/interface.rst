@@ -101,13 +101,14 @@ cycle. vid_frame is a one-clock pulse in the cycle of the strobe of line 0.
 Box y coordinates use the same numbering, and line L is sampled at
 y = L + 0.5. The three inputs are registered next to their pins, and the
 block acts on the rising edge of each registered strobe, so a level that is
-held high for longer counts once. A frame start is taken only from a vid_frame
-that comes with a strobe.
+held high for longer counts once. The rising edge of the registered
+vid_frame sends the frame start.
 
 The block is sized for 1080p60, with strobes 1,100 clk_pix cycles apart and
 1,125 lines a frame (Trough-MSK block plan, Sizes and margins). Longer lines
-only add margin. Strobes closer than 1,100 cycles are outside this
-specification.
+only add margin. With shorter lines the keys stay correct as long as each
+line's spans are loaded before its strobe; a line whose spans are not ready is
+sent as zeros and sets late_line.
 
 Every strobe produces one line of key. key_valid is high for 960 consecutive
 clk_pix cycles, which carry pairs 0 to 959 (columns 0 to 1919) in order. When
