@@ -1,0 +1,3 @@
+source $::env(FLOW_DIR)/floorplan_util.tcl
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl

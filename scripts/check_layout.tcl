@@ -1,0 +1,472 @@
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail { text } {
+  incr ::failures
+  puts "FAIL $text"
+}
+
+proc pass { text } {
+  puts "pass $text"
+}
+
+proc name_of { object } {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc um { value } {
+  return [format %.2f [expr { double($value) / $::dbu }]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# outline
+set ratio [expr { double([$die dx]) / [$die dy] }]
+if { abs($ratio - 1.5) > 0.015 } {
+  fail "outline: die is [um [$die dx]] x [um [$die dy]] um, aspect [format %.3f $ratio], not 3:2"
+} else {
+  pass "outline: die [um [$die dx]] x [um [$die dy]] um"
+}
+
+# macros
+set desc_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set chord_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set span_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macros {}
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  if { [$master getType] == "BLOCK" } {
+    dict lappend macros [$master getName] $inst
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { ![string match sg13g2_fill* [$master getName]] } {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+
+proc lane_of { inst } {
+  if { [regexp {g_lane\[([0-9]+)\]} [name_of $inst] -> lane] } {
+    return $lane
+  }
+  return -1
+}
+
+proc by_lane { insts } {
+  set table {}
+  foreach inst [lsort -command { apply { { a b } {
+    string compare [name_of $a] [name_of $b] } } } $insts] {
+    dict lappend table [lane_of $inst] $inst
+  }
+  return $table
+}
+
+set descs [expr { [dict exists $macros $desc_master] ? [dict get $macros $desc_master] : {} }]
+set chords [expr { [dict exists $macros $chord_master] ? [dict get $macros $chord_master] : {} }]
+set spans [expr { [dict exists $macros $span_master] ? [dict get $macros $span_master] : {} }]
+set lanes [llength $spans]
+if { [llength $descs] != 1 || $lanes < 3 || $lanes > 5 || [llength $chords] != 2 * $lanes } {
+  fail "macros: [llength $descs] descriptor, [llength $chords] chord banks, $lanes span buffers"
+} else {
+  pass "macros: 1 descriptor, [llength $chords] chord banks, $lanes span buffers"
+}
+
+foreach inst [concat $descs $chords $spans] {
+  set status [$inst getPlacementStatus]
+  if { $status != "FIRM" && $status != "LOCKED" && $status != "COVER" } {
+    fail "macros: [name_of $inst] is $status, not fixed"
+  }
+  if { [lsearch {R0 MX} [$inst getOrient]] < 0 } {
+    fail "macros: [name_of $inst] turned [$inst getOrient], only R0 or MX allowed"
+  }
+}
+
+# bank 0 upright above each lane channel, bank 1 mirrored below it, lanes from the south
+set chord_lanes [by_lane $chords]
+set span_lanes [by_lane $spans]
+set previous_top [$core yMin]
+for { set lane 0 } { $lane < $lanes } { incr lane } {
+  if { ![dict exists $chord_lanes $lane] || [llength [dict get $chord_lanes $lane]] != 2 } {
+    fail "lane $lane: chord banks not found by name"
+    continue
+  }
+  lassign [dict get $chord_lanes $lane] bank_a bank_b
+  set box_a [$bank_a getBBox]
+  set box_b [$bank_b getBBox]
+  if { [$bank_a getOrient] != "R0" || [$bank_b getOrient] != "MX" } {
+    fail "lane $lane: banks are [$bank_a getOrient] and [$bank_b getOrient], expected R0 above MX"
+  }
+  if { [$box_a xMin] != [$core xMin] || [$box_b xMin] != [$core xMin] } {
+    fail "lane $lane: banks not at the west edge of the core"
+  }
+  set channel [expr { [$box_a yMin] - [$box_b yMax] }]
+  if { $channel < 80 * $dbu || $channel > 140 * $dbu } {
+    fail "lane $lane: channel of [um $channel] um between the banks, expected about 100"
+  }
+  set back [expr { [$box_b yMin] - $previous_top }]
+  if { $lane > 0 && ($back < $::env(BACK_KEEPOUT) * $dbu || $back > 10 * $dbu) } {
+    fail "lane $lane: [um $back] um between the backs of neighbouring banks"
+  }
+  set previous_top [$box_a yMax]
+
+  set span [lindex [dict get $span_lanes $lane] 0]
+  set box_s [$span getBBox]
+  if { [$span getOrient] != "R0" } {
+    fail "lane $lane: span buffer turned [$span getOrient]"
+  }
+  if { [$box_s xMin] < [$box_a xMax] + $::env(BUS_CHANNEL) * $dbu } {
+    fail "lane $lane: span buffer starts [um [expr { [$box_s xMin] - [$box_a xMax] }]] um east of the\
+      banks, less than the bus channel"
+  }
+  if { [$box_s yMax] < [$box_a yMin] || [$box_s yMin] > [$box_a yMax] } {
+    fail "lane $lane: span buffer not in the upper row of its band"
+  }
+}
+set desc [lindex $descs 0]
+if { $desc != "" } {
+  set box_d [$desc getBBox]
+  if { [$desc getOrient] != "R0" || [$core yMax] - [$box_d yMax] > 4 * $dbu } {
+    fail "descriptor: [$desc getOrient] with its top [um [expr { [$core yMax] - [$box_d yMax] }]] um\
+      below the core, expected R0 at the north edge"
+  }
+}
+pass "macros: orientation and position checked for $lanes lanes"
+
+# keep-outs round macros and between them
+# a global placement is not legal yet, so only rows and cells of a detailed one are held to it
+set keepout [expr { round($::env(MACRO_KEEPOUT) * $dbu) }]
+set all_macros [concat $descs $chords $spans]
+set intruders 0
+set legal [expr { $::env(PLACEMENT) == "detailed" }]
+if { !$legal } {
+  puts "skip keep-out: cells of a global placement may overlap keep-outs until legalization"
+}
+foreach inst [$block getInsts] {
+  if { !$legal || [[$inst getMaster] getType] == "BLOCK" || ![$inst isPlaced] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $all_macros {
+    set halo [$macro getBBox]
+    if { [$box xMax] > [$halo xMin] - $keepout + 1 && [$box xMin] < [$halo xMax] + $keepout - 1
+         && [$box yMax] > [$halo yMin] - $keepout + 1 && [$box yMin] < [$halo yMax] + $keepout - 1 } {
+      if { $intruders < 5 } {
+        fail "keep-out: [name_of $inst] within $::env(MACRO_KEEPOUT) um of [name_of $macro]"
+      }
+      incr intruders
+    }
+  }
+}
+foreach first $all_macros {
+  foreach second $all_macros {
+    if { $first == $second } {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set gap_x [expr { max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) }]
+    set gap_y [expr { max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) }]
+    if { max($gap_x, $gap_y) < round($::env(BACK_KEEPOUT) * $dbu) } {
+      fail "keep-out: [name_of $first] and [name_of $second] closer than $::env(BACK_KEEPOUT) um"
+    }
+  }
+}
+if { $intruders == 0 && $legal } {
+  pass "keep-out: no cell within $::env(MACRO_KEEPOUT) um of a macro"
+} elseif { $intruders } {
+  fail "keep-out: $intruders cells in all"
+}
+
+# utilization of macros and cells over the core
+set utilization [expr { 100.0 * ($macro_area + $cell_area) / (double([$core dx]) * [$core dy]) }]
+if { $utilization < $::env(UTIL_MIN) || $utilization > $::env(UTIL_MAX) } {
+  fail "utilization: [format %.1f $utilization]%, target $::env(UTIL_MIN) to $::env(UTIL_MAX)%"
+} else {
+  pass "utilization: [format %.1f $utilization]%"
+}
+
+# pin sides
+set sides {
+  east  {^(vid_|key_|clk_pix$|rst_pix_n$)}
+  north {^(reg_|clk_ctl$|rst_ctl_n$)}
+  south {^(clk_core$|rst_core_n$|scan_)}
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] != "SIGNAL" } {
+    continue
+  }
+  set want ""
+  dict for { side pattern } $sides {
+    if { [regexp $pattern $name] } {
+      set want $side
+    }
+  }
+  set pins [$bterm getBPins]
+  if { $want == "" || [llength $pins] == 0 } {
+    fail "pins: $name has no side or is not placed"
+    incr misplaced
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set found [expr { [$box xMax] == [$die xMax] ? "east" : [$box yMax] == [$die yMax] ? "north" :
+                    [$box yMin] == [$die yMin] ? "south" : [$box xMin] == [$die xMin] ? "west" : "inside" }]
+  if { $found != $want } {
+    fail "pins: $name on the $found edge, expected $want"
+    incr misplaced
+  }
+}
+if { $misplaced == 0 } {
+  pass "pins: every signal pin on its edge"
+}
+
+# routing layers, from the settings and the pins
+set order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+if { $::env(MAX_ROUTING_LAYER) != "Metal5" } {
+  fail "routing: MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), signals stop at Metal5"
+}
+if { [lsearch $order $::env(MIN_ROUTING_LAYER)] < 0
+     || [lsearch $order $::env(MIN_ROUTING_LAYER)] > [lsearch $order Metal5] } {
+  fail "routing: MIN_ROUTING_LAYER is $::env(MIN_ROUTING_LAYER)"
+}
+set high 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [$bterm getSigType] == "SIGNAL" && [lsearch $order [[$box getTechLayer] getName]] > [lsearch $order Metal5] } {
+        incr high
+      }
+    }
+  }
+}
+if { $high } {
+  fail "routing: $high signal pin shapes above Metal5"
+} else {
+  pass "routing: signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+
+# scan chains
+proc is_scan_flop { inst } {
+  return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
+}
+
+proc is_buffer { inst } {
+  set name [[$inst getMaster] getName]
+  return [expr { [string match sg13g2_buf* $name] || [string match sg13g2_dlygate* $name] }]
+}
+
+proc clock_root { net } {
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match sg13g2_*gcp* $master] } {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif { [is_buffer $inst] || [string match sg13g2_inv* $master] } {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# the scan input pins a net reaches, through buffers
+proc scan_loads { net } {
+  set found {}
+  set stack [list $net]
+  while { [llength $stack] } {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_scan_flop $inst] && [[$iterm getMTerm] getName] == "SCD" } {
+        lappend found $inst
+      } elseif { [is_buffer $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend stack [$output getNet]
+          }
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        lappend found $bterm
+      }
+    }
+  }
+  return $found
+}
+
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set seen {}
+set chain_report {}
+for { set chain 0 } { $chain < [llength $chain_clocks] } { incr chain } {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if { $scan_in == "NULL" || $scan_out == "NULL" || [$scan_in getNet] == "NULL" } {
+    fail "chains: chain $chain has no scan ports"
+    continue
+  }
+  set want [lindex $chain_clocks $chain]
+  set net [$scan_in getNet]
+  set length 0
+  set last ""
+  set ended 0
+  while { 1 } {
+    set loads [scan_loads $net]
+    if { [llength $loads] != 1 } {
+      fail "chains: chain $chain splits or stops after $length flops ([llength $loads] scan loads)"
+      break
+    }
+    set next [lindex $loads 0]
+    if { [string match *dbBTerm* $next] } {
+      if { [$next getName] != "scan_out\[$chain\]" } {
+        fail "chains: chain $chain ends on [$next getName]"
+      }
+      set ended 1
+      break
+    }
+    if { [dict exists $seen $next] } {
+      fail "chains: [name_of $next] is in two chains or a loop"
+      break
+    }
+    dict set seen $next $chain
+    incr length
+    set clock [clock_root [[$next findITerm CLK] getNet]]
+    if { $clock != $want } {
+      fail "chains: chain $chain, meant for $want, holds [name_of $next] on '$clock'"
+    }
+    set last $next
+    set net [[$next findITerm Q] getNet]
+    if { $net == "NULL" } {
+      fail "chains: chain $chain stops at [name_of $next], whose Q is open"
+      break
+    }
+  }
+  if { !$ended } {
+    continue
+  }
+  if { $length > $::env(SCAN_MAX_LENGTH) } {
+    fail "chains: chain $chain holds $length flops, more than $::env(SCAN_MAX_LENGTH)"
+  }
+  if { $last != "" && [regexp {(^|\.)stage1(\[[0-9]+\])?(\$|$)} [name_of $last]] } {
+    fail "chains: chain $chain ends on the synchronizer stage [name_of $last]"
+  }
+  lappend chain_report "$chain:$want:$length"
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if { [is_scan_flop $inst] && ![dict exists $seen $inst] } {
+    if { $unchained < 5 } {
+      fail "chains: [name_of $inst] is in no chain"
+    }
+    incr unchained
+  }
+}
+# scan_en reaches every scan flop through a buffer tree of fanout 8 at most, built by the
+# repair that follows global placement
+set enable [$block findNet scan_en]
+if { $enable == "NULL" } {
+  fail "chains: no scan_en net"
+} elseif { !$legal } {
+  puts "skip scan_en tree: buffered by the repair after global placement"
+} else {
+  set stack [list $enable]
+  set reached 0
+  set widest 0
+  set buffers 0
+  while { [llength $stack] } {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      incr fanout
+      set inst [$iterm getInst]
+      if { [is_buffer $inst] } {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] } {
+            lappend stack [$output getNet]
+          }
+        }
+      } elseif { [is_scan_flop $inst] && [[$iterm getMTerm] getName] == "SCE" } {
+        incr reached
+      }
+    }
+    set widest [expr { max($widest, $fanout) }]
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    incr scan_flops [is_scan_flop $inst]
+  }
+  if { $reached != $scan_flops || $widest > 8 } {
+    fail "chains: scan_en reaches $reached of $scan_flops scan flops, widest fanout $widest"
+  } else {
+    pass "chains: scan_en tree of $buffers buffers, fanout 8 at most"
+  }
+}
+if { [dict size $seen] == 0 } {
+  fail "chains: no scan flop found in any chain"
+} elseif { $unchained == 0 } {
+  pass "chains: [dict size $seen] flops in [llength $chain_report] chains ($chain_report)"
+}
+
+# spare clusters
+set clusters {}
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_([a-z0-9_]+?)_([a-z0-9]+_[0-9]+)_[0-9]+$} [name_of $inst] -> cluster kind] } {
+    dict incr clusters $cluster
+    if { [is_scan_flop $inst] && ([clock_root [[$inst findITerm CLK] getNet]] == ""
+                                   || [[$inst findITerm RESET_B] getNet] == "NULL") } {
+      fail "spares: [name_of $inst] has no clock or no reset"
+    }
+  }
+}
+if { [dict size $clusters] == 0 } {
+  fail "spares: no spare cluster found"
+} else {
+  pass "spares: [dict size $clusters] clusters"
+}
+
+# supplies
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { ($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL" } {
+      incr open
+    }
+  }
+}
+if { $open } {
+  fail "supplies: $open supply pins unconnected"
+} else {
+  pass "supplies: every supply pin connected"
+}
+
+puts "check_layout: $failures failed"
+exit [expr { min($failures, 100) }]
