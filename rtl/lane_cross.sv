@@ -80,12 +80,31 @@ module lane_cross (
     partial_x_first <= signed'(test_x_first);
   end
 
-  // sum, round and saturate
+  // product sum, then position, round and saturate in the next stage
+  logic               sum_valid;
+  logic               sum_dir;
+  logic signed [31:0] sum_product;
+  logic signed [31:0] sum_offset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_dir     <= partial_dir;
+    sum_product <= 32'(partial_low) + (32'(partial_high) <<< 6);
+    sum_offset  <= 32'(partial_x_first) + 32'sd63;
+  end
+
   logic signed [31:0] position;
   logic signed [24:0] column;
   logic [15:0]        column_saturated;
 
-  assign position = 32'(partial_low) + (32'(partial_high) <<< 6) + 32'(partial_x_first) + 32'sd63;
+  assign position = sum_product + sum_offset;
   assign column   = 25'(position >>> 7);
 
   always_comb begin
@@ -102,12 +121,12 @@ module lane_cross (
     if (!rst_n) begin
       crossing_valid <= 1'b0;
     end else begin
-      crossing_valid <= partial_valid;
+      crossing_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    crossing_dir <= partial_dir;
+    crossing_dir <= sum_dir;
     crossing_x   <= column_saturated;
   end
 
