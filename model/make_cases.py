@@ -1,0 +1,673 @@
+#!/usr/bin/env python3
+"""Write the bench's case files into tests/cases/ from tests/cases/cases.json."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+import shapes
+import trough_model as model
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+DESCRIPTION = CASES / "cases.json"
+
+CONTROL = 0x800
+STATUS = 0x801
+FRAME_COUNT = 0x802
+LINE_CYCLES = 0x803
+
+FLATTENING = 1 << 0
+HOLD_TAKEN = 1 << 1
+CHORDS_VALID = 1 << 2
+LATE_LINE = 1 << 3
+OVERRUN = 1 << 4
+STICKY = (LATE_LINE, OVERRUN)
+
+DOMAINS = {"core": 0, "pix": 1, "ctl": 2}
+COMBINE = {"union": model.UNION, "intersect": model.INTERSECT, "subtract": model.SUBTRACT, "add": model.ADD}
+FILL = {"evenodd": 0, "nonzero": 1}
+
+# timing assumptions, in clk_pix cycles after a strobe, or in lines
+PIXEL_NS = 13.468
+LINE_PERIOD = 1100
+LOAD_DONE_MIN = 999
+LOAD_DONE_MAX = 1006
+RUN_LINES = 20
+FLATTENING_SEEN = 100
+CHORDS_CLEARED = 500
+SPANS_WRITTEN = 600
+OUTPUT_DONE = 980
+EVENT_SEEN = 60
+
+# bench operations
+(END, WRITE, READ, MASK, POLL, WAIT, DEADLINE, RESET, AFTER_RESET, HOLD_REQ, START_VIDEO,
+ LINE_CYCLES_READ, KEY_LATENCY, VIDEO_END, SWEEP, ANCHOR) = range(16)
+AFTER_VIDEO = 0xFFFFF
+
+EXACT, OR_ZERO, SKIP, EITHER = range(4)
+
+PROGRAM_BASE = 0x10
+MEMORY_WORDS = 1 << 17
+
+
+def operation(code, address=0, argument=0, data=0):
+    return code << 56 | (address & 0xFFF) << 44 | (argument & 0xFFF) << 32 | (data & 0xFFFFFFFF)
+
+
+class CaseError(Exception):
+    pass
+
+
+def box_descriptor(box):
+    """Twelve 48-bit descriptor words of one box description."""
+    keys = box.get("keys", "a")
+    value = model.attributes(
+        enable=box.get("enable", True),
+        fill_rule=FILL[box.get("fill", "evenodd")],
+        combine=COMBINE[box.get("combine", "union")],
+        key_a="a" in keys,
+        key_b="b" in keys,
+        softness=box.get("softness", 0),
+        reserved=box.get("reserved", 0),
+    )
+    spare = box.get("spare", [0] * model.WORDS_PER_BOX)
+    return model.box_words(shapes.outline(box["shape"]), value, spare)
+
+
+def box_set(boxes):
+    """Descriptor words of a set, None for a box that the set leaves unused."""
+    if len(boxes) != model.BOXES:
+        raise CaseError(f"a set needs {model.BOXES} boxes")
+    return [None if box is None else box_descriptor(box) for box in boxes]
+
+
+class Unsettled:
+    """A run that read descriptors while they were being written: lines inside the rows
+    that the written boxes can reach are unknown, the rest as after the writes."""
+
+    def __init__(self, chords, low, high):
+        self.chords = chords
+        self.low = low
+        self.high = high
+
+    def pairs(self, line):
+        return "unknown" if self.low <= line <= self.high else self.chords.pairs(line)
+
+
+def changed_rows(before, after):
+    """Lines that boxes differing between two descriptor images can reach."""
+    rows = []
+    for box in range(model.BOXES):
+        span = slice(model.WORDS_PER_BOX * box, model.WORDS_PER_BOX * (box + 1))
+        if before[span] == after[span]:
+            continue
+        for word in list(before[span]) + list(after[span]):
+            rows.append(model.word_point(word or 0)[1])
+    if not rows:
+        return 0, -1
+    return (min(rows) >> 3) - 1, (max(rows) >> 3) + 1
+
+
+class Run:
+    def __init__(self, index, offset, old, result):
+        self.start = index
+        self.offset = offset
+        self.old = old
+        self.result = result
+        self.known_done = False
+        self.writes = 0
+        self.words = None
+
+    def window_end(self):
+        """First entry whose strobe certainly comes after the run's end."""
+        return self.start + RUN_LINES + (1 if self.offset else 0)
+
+
+class Case:
+    def __init__(self, name, spec, sets):
+        self.name = name
+        self.spec = spec
+        self.sets = sets
+        self.program = []
+        self.entries = []
+        self.line_offsets = {}
+        self.line_words = []
+        self.snapshots = {}
+        self.sweeps = []
+        self.sweep_ends = set()
+        self.masked_bits = 0
+
+        self.descriptor = [None] * (model.BOXES * model.WORDS_PER_BOX)
+        self.hold = 1
+        self.hold_fresh = True
+        self.run = None
+        self.chords = [None]
+        self.frame_count = 0
+        self.count_known = True
+        self.sticky = {LATE_LINE: 0, OVERRUN: 0}
+        self.events = {}
+        self.pending = None
+        self.reset_fresh = True
+        self.index = -1
+        self.frame_number = 0
+        self.group_end = 0
+        self.straddle = None
+        self.hold_cleared = None
+        self.zero_offset = self.line_offset(model.ZERO_LINE)
+
+    def fault(self, text):
+        raise CaseError(f"{self.name}: {text}")
+
+    # expected lines
+
+    def line_offset(self, pairs):
+        if pairs not in self.line_offsets:
+            self.line_offsets[pairs] = len(self.line_words)
+            for value, count in model.run_lengths(pairs):
+                self.line_words.append(count << 40 | value)
+        return self.line_offsets[pairs]
+
+    def snapshot(self):
+        if any(self.descriptor[model.WORDS_PER_BOX * box] is None for box in range(model.BOXES)):
+            self.fault("a run can start before every box's attributes are written")
+        words = tuple(word or 0 for word in self.descriptor)
+        if words not in self.snapshots:
+            self.snapshots[words] = model.Chords(list(words))
+        return self.snapshots[words]
+
+    def render(self, states, line):
+        found = set()
+        for state in states:
+            found.add(model.ZERO_LINE if state is None else state.pairs(line))
+        return found
+
+    # bench program
+
+    def emit(self, code, address=0, argument=0, data=0):
+        self.program.append(operation(code, address, argument, data))
+
+    # flattener and status state
+
+    def event(self, bit, index):
+        self.sticky[bit] = 1
+        self.events.setdefault(index, set()).add(bit)
+
+    def active(self):
+        return self.run is not None and not self.run.known_done
+
+    def finish_run(self):
+        if not self.run.known_done and self.count_known:
+            self.frame_count += 1
+        self.chords = self.run.result
+        self.run = None
+
+    def frame_start(self, index, offset):
+        if self.hold:
+            return
+        if self.run is not None:
+            if self.run.known_done:
+                self.fault("a frame starts while the last run's window is still open")
+            self.event(OVERRUN, index)
+            old = self.run.old
+        else:
+            old = self.chords
+        self.run = Run(index, offset, old, [self.snapshot()])
+        self.run.words = list(self.descriptor)
+        if self.straddle is not None:
+            self.run.result = [Unsettled(self.snapshot(), *changed_rows(self.straddle, self.descriptor))]
+            self.straddle = None
+        if offset and self.pending is not None and self.pending["kind"] == "line" and offset < SPANS_WRITTEN:
+            self.pending["states"] = list(self.pending["states"]) + [None]
+
+    def lane_states(self, index):
+        run = self.run
+        if run is None:
+            return list(self.chords)
+        if index == run.start and run.offset == 0:
+            return list(run.old) + [None]
+        if index == run.start:
+            return list(run.old)
+        return [None] + list(run.result)
+
+    # video
+
+    def add_entry(self, line, period, frame_flag, extra, extra_length):
+        index = len(self.entries)
+        self.index = index
+        previous = self.entries[-1] if self.entries else None
+        if self.run is not None and index >= self.run.window_end():
+            self.finish_run()
+        if frame_flag:
+            self.frame_start(index, 0)
+
+        pending = self.pending
+        mode = None
+        if pending is None or pending["kind"] != "line" or pending["line"] != line:
+            alternatives = {model.ZERO_LINE}
+        elif previous["period"] < LOAD_DONE_MIN:
+            alternatives = {model.ZERO_LINE}
+            self.event(LATE_LINE, index)
+        elif previous["period"] <= LOAD_DONE_MAX:
+            self.fault(f"a period of {previous['period']} leaves the next line's load undecided")
+        else:
+            alternatives = self.render(pending["states"], line)
+            if pending.get("late_possible"):
+                self.sticky[LATE_LINE] = None
+                alternatives.add(model.ZERO_LINE)
+        self.pending = {"kind": "line", "line": (line + 1) % 2048, "states": self.lane_states(index)}
+        if index in self.sweep_ends:
+            for bit in STICKY:
+                self.sticky[bit] = 0
+
+        if len(alternatives) > 1 and not self.spec.get("uncertain_lines", False):
+            self.fault(f"entry {index} (line {line}) has more than one possible key")
+        self.entries.append({"line": line, "frame": frame_flag, "period": period, "extra": extra,
+                             "extra_length": extra_length, "alternatives": alternatives, "mode": mode,
+                             "frame_number": self.frame_number})
+        return index
+
+    def entry_words(self, entry):
+        alternatives = entry["alternatives"]
+        ref_a = ref_b = self.zero_offset
+        if entry["mode"] == SKIP or "unknown" in alternatives or len(alternatives) > 2:
+            mode = SKIP
+        elif len(alternatives) == 1:
+            mode = EXACT
+            ref_a = self.line_offset(next(iter(alternatives)))
+        elif model.ZERO_LINE in alternatives:
+            mode = OR_ZERO
+            ref_a = self.line_offset(next(pairs for pairs in alternatives if pairs != model.ZERO_LINE))
+        else:
+            mode = EITHER
+            first, second = sorted(alternatives)
+            ref_a, ref_b = self.line_offset(first), self.line_offset(second)
+        entry["final_mode"] = mode
+        cut = entry["mode"] == SKIP
+        word = (entry["line"] | int(entry["frame"]) << 11 | entry["period"] << 12 | mode << 24
+                | entry["extra"] << 26 | entry["extra_length"] << 38 | (entry["frame_number"] & 0xFFF) << 46
+                | int(cut) << 58)
+        return word, ref_a | ref_b << 32
+
+    # status expectations
+
+    def status_expectation(self, offset):
+        index = self.index
+        run = self.run
+        fresh = self.events.get(index, set()) if offset < EVENT_SEEN else set()
+        if run is None or run.known_done:
+            flattening = 0
+            if run is not None or None not in self.chords:
+                chords_valid = 1
+            elif all(state is None for state in self.chords):
+                chords_valid = 0
+            else:
+                chords_valid = None
+        elif index == run.start and offset >= run.offset + FLATTENING_SEEN:
+            flattening = 1
+            chords_valid = 0 if offset >= run.offset + CHORDS_CLEARED else None
+        else:
+            flattening = chords_valid = None
+        if self.hold_fresh:
+            hold_taken = None
+        elif self.hold == 0:
+            hold_taken = 0
+        else:
+            hold_taken = None if flattening is None else 1 - flattening
+        if self.reset_fresh:
+            flattening = chords_valid = hold_taken = None
+
+        fields = {FLATTENING: flattening, HOLD_TAKEN: hold_taken, CHORDS_VALID: chords_valid}
+        for bit in STICKY:
+            fields[bit] = None if bit in fresh else self.sticky[bit]
+        value = 0
+        mask = 0xFFFFFFFF
+        for bit, known in fields.items():
+            if known is None:
+                mask &= ~bit
+                self.masked_bits += 1
+            elif known:
+                value |= bit
+        for bit in STICKY:
+            self.sticky[bit] = None if bit in fresh else 0
+        self.hold_fresh = False
+        self.reset_fresh = False
+        return value, mask
+
+    def read_frame_count(self):
+        if self.count_known and not self.active():
+            self.emit(MASK, data=0xFFFFFFFF)
+            self.emit(READ, FRAME_COUNT, data=self.frame_count & 0xFFFF)
+        else:
+            self.masked_bits += 16
+            self.emit(MASK, data=0xFFFF0000)
+            self.emit(READ, FRAME_COUNT, data=0)
+
+    # descriptors
+
+    def write_word(self, word_index, word, halves=(0, 1)):
+        if self.active():
+            self.run.writes += 1
+        old = self.descriptor[word_index] or 0
+        if 0 in halves:
+            self.emit(WRITE, 2 * word_index, data=word & 0xFFFFFFFF)
+            old = (old & ~0xFFFFFFFF) | (word & 0xFFFFFFFF)
+        if 1 in halves:
+            self.emit(WRITE, 2 * word_index + 1, data=word >> 32 & 0xFFFF)
+            old = (old & 0xFFFFFFFF) | (word & 0xFFFF00000000)
+        self.descriptor[word_index] = old
+
+    def load(self, set_name, boxes=None, points=True):
+        """Attributes of every box first (0 for an unused one), then the points."""
+        words = self.sets[set_name]
+        boxes = range(model.BOXES) if boxes is None else boxes
+        for box in boxes:
+            value = 0 if words[box] is None else words[box][0]
+            self.write_word(model.WORDS_PER_BOX * box, value, halves=(1,))
+        for box in boxes:
+            if words[box] is None or not points:
+                continue
+            for index, word in enumerate(words[box]):
+                self.write_word(model.WORDS_PER_BOX * box + index, word, halves=(0,) if index == 0 else (0, 1))
+        self.racing()
+
+    def racing(self):
+        """A write during an active run: the run may take the old or the new words, or a mix."""
+        run = self.run
+        if run is None or run.known_done or not run.writes:
+            return
+        fresh = self.snapshot()
+        if run.writes == 1:
+            if fresh not in run.result:
+                run.result = run.result + [fresh]
+        else:
+            run.result = [Unsettled(fresh, *changed_rows(run.words, self.descriptor))]
+
+    # actions
+
+    def action(self, item, offset):
+        kind, *args = item
+        if kind == "load":
+            self.load(args[0], args[1] if len(args) > 1 else None)
+        elif kind == "attributes":
+            self.load(args[0], args[1] if len(args) > 1 else None, points=False)
+        elif kind == "readback":
+            words = self.sets[args[0]]
+            self.emit(MASK, data=0xFFFFFFFF)
+            for box in args[1] if len(args) > 1 else range(model.BOXES):
+                for index, word in enumerate(words[box]):
+                    address = 2 * (model.WORDS_PER_BOX * box + index)
+                    self.emit(READ, address, data=word & 0xFFFFFFFF)
+                    self.emit(READ, address + 1, data=word >> 32 & 0xFFFF)
+        elif kind == "read_word":
+            set_name, box, index, half = args
+            word = self.sets[set_name][box][index]
+            self.emit(MASK, data=0xFFFFFFFF)
+            address = 2 * (model.WORDS_PER_BOX * box + index) + half
+            self.emit(READ, address, data=(word >> 32 & 0xFFFF) if half else word & 0xFFFFFFFF)
+        elif kind in ("enable", "disable"):
+            box = args[0]
+            value = self.descriptor[model.WORDS_PER_BOX * box] >> 32 & 0xFFFF
+            value = value | 1 if kind == "enable" else value & ~1
+            self.write_word(model.WORDS_PER_BOX * box, value << 32, halves=(1,))
+            self.racing()
+        elif kind == "straddle":
+            self.straddle = list(self.descriptor)
+        elif kind == "deadline":
+            self.group_end = self.index + args[0]
+        elif kind == "hold":
+            value = args[0]
+            if value & 1 and self.hold == 0 and self.hold_cleared == self.index:
+                self.fault("flatten_hold set again before hold_taken was seen low")
+            if not value & 1 and self.hold:
+                self.hold_cleared = self.index
+            self.hold = value & 1
+            self.hold_fresh = True
+            self.emit(WRITE, CONTROL, data=value)
+        elif kind == "wait_hold_taken":
+            if self.hold != 1:
+                self.fault("waiting for hold_taken with flatten_hold clear")
+            self.emit(MASK, data=HOLD_TAKEN)
+            self.emit(POLL, STATUS, argument=400, data=HOLD_TAKEN)
+            self.polled()
+            if self.active():
+                if self.count_known:
+                    self.frame_count += 1
+                self.run.known_done = True
+        elif kind == "wait_hold_released":
+            if self.hold != 0:
+                self.fault("waiting for hold_taken low with flatten_hold set")
+            self.emit(MASK, data=HOLD_TAKEN)
+            self.emit(POLL, STATUS, argument=100, data=0)
+            self.polled()
+            self.hold_cleared = None
+        elif kind == "wait_flattening":
+            self.emit(MASK, data=FLATTENING)
+            self.emit(POLL, STATUS, argument=100, data=FLATTENING)
+            self.polled()
+        elif kind == "status":
+            value, mask = self.status_expectation(offset)
+            self.emit(MASK, data=mask)
+            self.emit(READ, STATUS, data=value)
+        elif kind == "frame_count":
+            self.read_frame_count()
+        elif kind == "read":
+            address, expected, mask = args
+            self.emit(MASK, data=mask)
+            self.emit(READ, address, data=expected)
+        elif kind == "write":
+            address, data = args
+            if address < 0x200 and address < 2 * len(self.descriptor):
+                self.fault("box words are written by load, attributes, enable or disable")
+            if address == CONTROL:
+                self.fault("flatten_hold is written by hold")
+            self.emit(WRITE, address, data=data)
+        elif kind == "reset":
+            domain, delay_ns, duration_ns = args
+            self.reset(domain, offset, delay_ns, duration_ns)
+            self.emit(RESET, argument=DOMAINS[domain], data=delay_ns << 16 | duration_ns)
+        elif kind == "after_reset":
+            self.emit(AFTER_RESET, argument=DOMAINS[args[0]])
+        elif kind == "hold_req":
+            self.emit(HOLD_REQ, argument=args[0])
+        elif kind == "sweep":
+            self.sweep(*args)
+        elif kind == "line_cycles":
+            figure = args[0] if args else 1
+            limit = args[1] if len(args) > 1 else 656
+            self.emit(LINE_CYCLES_READ, argument=figure, data=limit)
+        elif kind == "line_cycles_clear":
+            self.emit(MASK, data=0xFFFFFFFF)
+            self.emit(READ, LINE_CYCLES, data=0)
+        elif kind == "key_latency":
+            self.emit(KEY_LATENCY, data=args[0] if args else 8)
+        else:
+            self.fault(f"unknown action {kind}")
+
+    def polled(self):
+        """Poll reads clear the sticky bits at times the model does not know."""
+        for bit in STICKY:
+            self.sticky[bit] = None
+        self.hold_fresh = False
+        self.reset_fresh = False
+
+    def reset(self, domain, offset, delay_ns, duration_ns):
+        index = self.index
+        start = offset + delay_ns / PIXEL_NS
+        end = start + duration_ns / PIXEL_NS
+        if index >= 0 and end >= self.entries[index]["period"] - 20:
+            self.fault("a reset must end inside the line where it starts")
+        if domain == "core":
+            if self.active() and (index != self.run.start or start < self.run.offset):
+                self.count_known = False
+            self.run = None
+            self.chords = [None]
+            if self.pending is not None and self.pending["kind"] == "line" and start < SPANS_WRITTEN:
+                self.pending["states"] = list(self.pending["states"]) + [None]
+                self.pending["late_possible"] = True
+            self.reset_fresh = True
+        elif domain == "pix":
+            if index >= 0 and start < OUTPUT_DONE:
+                self.entries[index]["mode"] = SKIP
+            self.pending = {"kind": "after_pix_reset"}
+        else:
+            if self.active():
+                self.fault("a clk_ctl reset during a run would take its events")
+            self.hold = 1
+            self.hold_fresh = True
+            self.hold_cleared = None
+            self.sticky = {LATE_LINE: 0, OVERRUN: 0}
+            self.frame_count = 0
+            self.count_known = True
+            self.reset_fresh = True
+
+    def sweep(self, name, lines):
+        """Read a register back to back until the video is lines further on, counting nonzero reads."""
+        end = self.index + lines
+        if name == "line_cycles":
+            self.emit(MASK, data=0)
+            self.emit(READ, LINE_CYCLES)
+            self.sweeps.append((len(self.program) + 1, None, self.index, end))
+            self.emit(MASK, data=0xFFFF)
+            self.emit(SWEEP, LINE_CYCLES, data=end)
+        else:
+            bit = {"late_line": LATE_LINE, "overrun": OVERRUN}[name]
+            self.sweeps.append((len(self.program) + 1, bit, self.index, end))
+            self.sweep_ends.add(end)
+            self.emit(MASK, data=bit)
+            self.emit(SWEEP, STATUS, data=end)
+        self.group_end = max(self.group_end, end + 1)
+
+    # whole case
+
+    def build(self):
+        spec = self.spec
+        for item in spec.get("before", []):
+            self.action(item, 0)
+        self.emit(START_VIDEO)
+
+        frames = []
+        for frame in spec["frames"]:
+            frames += [frame] * frame.get("repeat", 1)
+        ends = []
+        total = 0
+        for frame in frames:
+            total += frame["lines"]
+            ends.append(total)
+
+        for number, frame in enumerate(frames):
+            self.frame_number = number
+            periods = {int(key): value for key, value in frame.get("periods", {}).items()}
+            extras = {int(key): value for key, value in frame.get("vid_frame_at", {}).items()}
+            groups = {}
+            for line, offset, actions in frame.get("at", []):
+                groups.setdefault(line, []).append((offset, actions))
+            for line in range(frame["lines"]):
+                flag = line == 0 and frame.get("vid_frame", True)
+                extra, length = extras.get(line, (0, 0))
+                index = self.add_entry((frame.get("first_line", 0) + line) % 2048, periods.get(line, LINE_PERIOD),
+                                       flag, extra, length)
+                events = [(offset, 1, actions) for offset, actions in groups.get(line, [])]
+                if extra and not (flag and extra == 1):
+                    events.append((extra, 0, None))
+                for offset, _, actions in sorted(events, key=lambda event: event[:2]):
+                    if actions is None:
+                        self.frame_start(index, offset)
+                        continue
+                    self.hold_fresh = False
+                    self.group_end = ends[number]
+                    self.emit(ANCHOR, data=index)
+                    self.emit(WAIT, data=index | offset << 20)
+                    for item in actions:
+                        self.action(item, offset)
+                    self.emit(DEADLINE, data=self.group_end)
+        self.emit(VIDEO_END)
+
+        self.index = len(self.entries) + RUN_LINES
+        if self.run is not None:
+            self.finish_run()
+        self.hold_fresh = False
+        self.emit(ANCHOR, data=AFTER_VIDEO)
+        for item in spec.get("after", []):
+            self.action(item, LINE_PERIOD)
+        self.emit(END)
+
+    def fix_sweeps(self):
+        """Put each sweep's expected count in, now that every event is known."""
+        for position, bit, start, end in self.sweeps:
+            if bit is None:
+                count = end - start - 1
+                self.program[position] = operation(SWEEP, LINE_CYCLES, data=end | count << 20)
+                continue
+            for index in (start, end):
+                if bit in self.events.get(index, set()):
+                    self.fault("a sweep starts or ends on an entry with an event")
+            count = sum(1 for index in range(start + 1, end) if bit in self.events.get(index, set()))
+            self.program[position] = operation(SWEEP, STATUS, data=end | count << 20)
+
+    def write(self, folder):
+        self.fix_sweeps()
+        video_base = PROGRAM_BASE + len(self.program)
+        entry_words = []
+        for entry in self.entries:
+            entry_words.extend(self.entry_words(entry))
+        keys_base = video_base + len(entry_words)
+        total = keys_base + len(self.line_words)
+        if total > MEMORY_WORDS:
+            self.fault(f"{total} words do not fit the bench memory")
+        video_ns = sum(entry["period"] for entry in self.entries) * PIXEL_NS
+        watchdog_us = int(video_ns / 1000 * 1.5 + self.spec.get("extra_us", 2000))
+        header = [PROGRAM_BASE, video_base, len(self.entries), keys_base, watchdog_us, len(self.program), 0, 0]
+        text = [f"// generated by model/make_cases.py from tests/cases/cases.json, case {self.name}", "@0"]
+        text += [f"{word:016x}" for word in header]
+        text.append(f"@{PROGRAM_BASE:x}")
+        text += [f"{word:016x}" for word in self.program + entry_words + self.line_words]
+        (folder / f"{self.name}.hex").write_text("\n".join(text) + "\n")
+        modes = [entry["final_mode"] for entry in self.entries]
+        return {
+            "entries": len(self.entries),
+            "exact": modes.count(EXACT),
+            "or_zero": modes.count(OR_ZERO),
+            "either": modes.count(EITHER),
+            "skip": modes.count(SKIP),
+            "keyed": sum(1 for entry in self.entries if entry["alternatives"] != {model.ZERO_LINE}),
+            "unique_lines": len(self.line_offsets),
+            "words": total,
+            "video_ms": round(video_ns / 1e6, 3),
+            "masked_status_bits": self.masked_bits,
+            "operations": len(self.program),
+        }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES)
+    parser.add_argument("--summary", action="store_true", help="print each case's line and register counts")
+    options = parser.parse_args()
+    description = json.loads(DESCRIPTION.read_text())
+    failed = False
+    try:
+        sets = {name: box_set(boxes) for name, boxes in description["sets"].items()}
+    except CaseError as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
+    for name, spec in description["cases"].items():
+        if options.names and name not in options.names:
+            continue
+        case = Case(name, spec, sets)
+        try:
+            case.build()
+            summary = case.write(options.out)
+        except CaseError as error:
+            print(f"error: {error}", file=sys.stderr)
+            failed = True
+            continue
+        if options.summary:
+            print(name, json.dumps(summary))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
