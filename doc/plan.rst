@@ -21,8 +21,8 @@ Parameters
 =========  =======  ==========================================================
 name       value    meaning
 =========  =======  ==========================================================
-LANES      4        crossing lanes, 3 to 5 allowed; each owns four boxes
-BOXES      16       4 x LANES boxes, global box b lives in lane b/4 as local
+LANES      3        crossing lanes, 3 to 5 allowed; each owns four boxes
+BOXES      12       4 x LANES boxes, global box b lives in lane b/4 as local
                     box b mod 4
 CHAINS     8        scan chains (scan_in and scan_out width)
 =========  =======  ==========================================================
@@ -196,8 +196,10 @@ Sorting and spans
 Crossings of one box reach the sorter in chord order (address ascending,
 bank 0 before bank 1 at each address). The sorter keeps them ascending by xc
 and places a new crossing after any equal one. It holds 16 crossings; a 17th
-or later crossing of the box on the line is dropped. Twelve is the most that
-four cubic segments can give, so only rounding reaches the limit.
+or later crossing of the box on the line is dropped. A cubic segment crosses
+a line at most three times, and its rounded points cannot cross it more often,
+so a flattened box gives at most 12 crossings a line. The limit therefore
+guards only against chord words that the flattener did not write.
 
 The span former walks the sorted crossings from the left:
 
@@ -376,7 +378,8 @@ registered input, so a level held longer still counts once.
 Line L is requested at the strobe of line L - 1, so the first line of a frame
 is never requested and is keyed as zeros. A run started by vid_frame ends
 within 20 lines, and lines requested during it are answered with empty spans.
-Boxes must therefore start at least 21 lines after the frame start.
+Boxes must therefore start at least 21 lines after the frame start, or 22
+when vid_frame may come later than the strobe of line 0.
 
 Crossings
 =========
@@ -456,3 +459,22 @@ The 13 macros cover 1.201 mm2. With a first estimate of 0.85 mm2 of standard
 cells after scan replacement, spare cells included, 56% utilization needs a
 core of 3.66 mm2, which at 3:2 is about 2.34 x 1.56 mm. The outline is fixed
 at RTL freeze from the measured cell area.
+
+Lane count
+----------
+
+LANES was set from the placed instance count of the first layouts, at the
+value nearest the 32,000 instances of the requirements whose floorplan routes.
+All three counts came out above the estimate (Trough-MSK runs, lane count).
+
+======  ==========================  ==========
+LANES   placed instances (cells     macros
+        and macros)
+======  ==========================  ==========
+3       59,537                      10
+4       75,467                      13
+5       91,271                      16
+======  ==========================  ==========
+
+Three lanes give 12 boxes, 6 chord banks and 3 span buffers. The descriptor
+SRAM keeps its 256 words, so the words of boxes 12 to 20 are plain storage.

@@ -1,5 +1,5 @@
 module trough_msk #(
-  parameter int LANES  = 4,
+  parameter int LANES  = 3,
   parameter int CHAINS = 8
 ) (
   input  logic              clk_core,
