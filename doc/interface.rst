@@ -159,6 +159,10 @@ the SRAM.
 reg_ack stays low while the logic behind the addressed register is in reset.
 No access is acknowledged while rst_ctl_n is asserted, and an access to the
 descriptor window waits for the release of rst_core_n and is then performed.
+The one exception is a descriptor access that clk_core completed just before
+rst_core_n was asserted. Its acknowledge is already crossing into clk_ctl and
+can still arrive, with valid read data, within four clk_ctl cycles of the
+assertion.
 An access that has not been acknowledged when rst_ctl_n is asserted starts
 afresh after the release if reg_req is still high. A descriptor write of such
 an access may have been performed already.
@@ -407,13 +411,15 @@ when its destination is reset is delivered after the destination's release.
 ==========  ==================================================================
 reset       effect at the ports
 ==========  ==================================================================
-rst_core_n  A run in progress stops and is not counted, and chords_valid and
-            flattening read 0. Every line is sent as zeros until a run
+rst_core_n  A run in progress stops and is not counted, chords_valid and
+            flattening read 0 and hold_taken reads 1, since no run can be
+            active. Every line is sent as zeros until a run
             completes after the release, which needs a frame start with
             flatten_hold clear. Lines requested shortly before or during the
             reset can be late, and late_line is then set. A descriptor access
-            gets no reg_ack until the release, while the other registers
-            answer as usual. The line in progress is not counted in
+            gets no reg_ack until the release, apart from one that completed
+            just before the assertion, while the other registers answer as
+            usual. The line in progress is not counted in
             line_cycles_max.
 rst_pix_n   key_data and key_valid go to 0 at once, and key_valid stays low
             until the first strobe after the release. That line is sent as

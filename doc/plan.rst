@@ -75,8 +75,8 @@ reset          effect
 rst_core_n     The flattener stops and chords_valid clears, so every line is
                keyed as zeros until the next complete run. Lanes go idle and
                a line request in flight is lost, so the pixel side sees a late
-               line or a zero line. flattening, hold_taken and chords_valid
-               read 0 while the reset is asserted. line_cycles measurement restarts. A
+               line or a zero line. flattening and chords_valid read 0 and
+               hold_taken reads 1 while the reset is asserted. line_cycles measurement restarts. A
                register access to the descriptor window waits (no reg_ack)
                until the release.
 rst_pix_n      key_data and key_valid go to 0, the renderer's span tables and

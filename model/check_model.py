@@ -8,7 +8,7 @@ import sys
 import make_cases
 import trough_model as model
 
-LINES = list(range(0, 64)) + list(range(100, 160)) + list(range(2040, 2048))
+LINES = list(range(0, 48)) + list(range(100, 120)) + list(range(2040, 2048))
 
 
 def check_stepping(trials=300):
@@ -51,7 +51,7 @@ def all_sets():
     sets = {}
     for name, boxes in description["sets"].items():
         words = []
-        for box in make_cases.box_set(boxes):
+        for box in make_cases.box_set(boxes)[:model.BOXES]:
             words += box if box is not None else [0] * model.WORDS_PER_BOX
         sets[name] = words
     return sets

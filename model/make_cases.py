@@ -39,11 +39,12 @@ FLATTENING_SEEN = 100
 CHORDS_CLEARED = 500
 SPANS_WRITTEN = 600
 OUTPUT_DONE = 980
+LINE_OUTPUT = 968
 EVENT_SEEN = 60
 
 # bench operations
 (END, WRITE, READ, MASK, POLL, WAIT, DEADLINE, RESET, AFTER_RESET, HOLD_REQ, START_VIDEO,
- LINE_CYCLES_READ, KEY_LATENCY, VIDEO_END, SWEEP, ANCHOR) = range(16)
+ LINE_CYCLES_READ, KEY_LATENCY, VIDEO_END, SWEEP, ANCHOR, STOP) = range(17)
 AFTER_VIDEO = 0xFFFFF
 
 EXACT, OR_ZERO, SKIP, EITHER = range(4)
@@ -77,9 +78,9 @@ def box_descriptor(box):
 
 
 def box_set(boxes):
-    """Descriptor words of a set, None for a box that the set leaves unused."""
-    if len(boxes) != model.BOXES:
-        raise CaseError(f"a set needs {model.BOXES} boxes")
+    """Descriptor words of a set, None for a box that the set leaves unused. Boxes after BOXES are only stored."""
+    if not model.BOXES <= len(boxes) <= model.STORED_BOXES:
+        raise CaseError(f"a set needs {model.BOXES} to {model.STORED_BOXES} boxes")
     return [None if box is None else box_descriptor(box) for box in boxes]
 
 
@@ -139,7 +140,7 @@ class Case:
         self.sweep_ends = set()
         self.masked_bits = 0
 
-        self.descriptor = [None] * (model.BOXES * model.WORDS_PER_BOX)
+        self.descriptor = [None] * model.DESCRIPTOR_WORDS
         self.hold = 1
         self.hold_fresh = True
         self.run = None
@@ -155,6 +156,11 @@ class Case:
         self.group_end = 0
         self.straddle = None
         self.hold_cleared = None
+        self.stopped_ns = 0
+        self.stop_entry = None
+        self.core_reset = None
+        self.core_held = 0
+        self.sweep_until = -1
         self.zero_offset = self.line_offset(model.ZERO_LINE)
 
     def fault(self, text):
@@ -172,7 +178,7 @@ class Case:
     def snapshot(self):
         if any(self.descriptor[model.WORDS_PER_BOX * box] is None for box in range(model.BOXES)):
             self.fault("a run can start before every box's attributes are written")
-        words = tuple(word or 0 for word in self.descriptor)
+        words = tuple(word or 0 for word in self.descriptor[:model.BOXES * model.WORDS_PER_BOX])
         if words not in self.snapshots:
             self.snapshots[words] = model.Chords(list(words))
         return self.snapshots[words]
@@ -246,6 +252,8 @@ class Case:
         mode = None
         if pending is None or pending["kind"] != "line" or pending["line"] != line:
             alternatives = {model.ZERO_LINE}
+        elif previous["period"] < LOAD_DONE_MIN and self.stop_entry == index - 1:
+            self.fault("a clock stop in a short line leaves the next line's load undecided")
         elif previous["period"] < LOAD_DONE_MIN:
             alternatives = {model.ZERO_LINE}
             self.event(LATE_LINE, index)
@@ -263,6 +271,9 @@ class Case:
 
         if len(alternatives) > 1 and not self.spec.get("uncertain_lines", False):
             self.fault(f"entry {index} (line {line}) has more than one possible key")
+        # the next strobe cuts this line short, and the tail of its pairs runs into that line
+        if period < LINE_OUTPUT or (previous is not None and previous["period"] < LINE_OUTPUT):
+            mode = SKIP
         self.entries.append({"line": line, "frame": frame_flag, "period": period, "extra": extra,
                              "extra_length": extra_length, "alternatives": alternatives, "mode": mode,
                              "frame_number": self.frame_number})
@@ -315,6 +326,13 @@ class Case:
             hold_taken = 0
         else:
             hold_taken = None if flattening is None else 1 - flattening
+        if self.core_held:
+            # flattening and chords_valid read 0 and hold_taken 1 while rst_core_n is asserted
+            if self.core_held > 2:
+                self.fault("more status reads inside an rst_core_n pulse than it surely lasts")
+            self.core_held += 1
+            flattening = chords_valid = 0
+            hold_taken = 1
         if self.reset_fresh:
             flattening = chords_valid = hold_taken = None
 
@@ -361,7 +379,7 @@ class Case:
     def load(self, set_name, boxes=None, points=True):
         """Attributes of every box first (0 for an unused one), then the points."""
         words = self.sets[set_name]
-        boxes = range(model.BOXES) if boxes is None else boxes
+        boxes = range(len(words)) if boxes is None else boxes
         for box in boxes:
             value = 0 if words[box] is None else words[box][0]
             self.write_word(model.WORDS_PER_BOX * box, value, halves=(1,))
@@ -388,6 +406,10 @@ class Case:
 
     def action(self, item, offset):
         kind, *args = item
+        if kind in ("load", "attributes", "readback", "read_word", "enable", "disable") and self.core_held:
+            # a descriptor access waits for the release of rst_core_n
+            self.core_held = 0
+            self.reset_fresh = True
         if kind == "load":
             self.load(args[0], args[1] if len(args) > 1 else None)
         elif kind == "attributes":
@@ -458,7 +480,7 @@ class Case:
             self.emit(READ, address, data=expected)
         elif kind == "write":
             address, data = args
-            if address < 0x200 and address < 2 * len(self.descriptor):
+            if address < 2 * model.WORDS_PER_BOX * model.BOXES:
                 self.fault("box words are written by load, attributes, enable or disable")
             if address == CONTROL:
                 self.fault("flatten_hold is written by hold")
@@ -467,7 +489,24 @@ class Case:
             domain, delay_ns, duration_ns = args
             self.reset(domain, offset, delay_ns, duration_ns)
             self.emit(RESET, argument=DOMAINS[domain], data=delay_ns << 16 | duration_ns)
+        elif kind == "stop":
+            domain, delay_ns, duration_ns = args
+            if domain == "core":
+                # clk_core stops just before an rst_core_n pulse of the same group and runs again
+                # before its release, so the reset lands with no clock and nothing else changes
+                window = self.core_reset
+                if window is None or window[0] != (self.index, offset) or not (
+                        delay_ns <= window[1] < delay_ns + duration_ns < window[2]):
+                    self.fault("clk_core stops only across the assertion of rst_core_n in the same group")
+            elif domain == "pix":
+                self.stop_entry = self.index
+                self.stopped_ns += delay_ns + duration_ns
+            else:
+                self.fault("clk_ctl is never stopped")
+            self.emit(STOP, argument=DOMAINS[domain], data=delay_ns << 16 | duration_ns)
         elif kind == "after_reset":
+            self.core_held = 0
+            self.reset_fresh = True
             self.emit(AFTER_RESET, argument=DOMAINS[args[0]])
         elif kind == "hold_req":
             self.emit(HOLD_REQ, argument=args[0])
@@ -499,6 +538,8 @@ class Case:
         if index >= 0 and end >= self.entries[index]["period"] - 20:
             self.fault("a reset must end inside the line where it starts")
         if domain == "core":
+            self.core_reset = ((index, offset), delay_ns, delay_ns + duration_ns)
+            self.core_held = 1 if duration_ns >= 1000 else 0
             if self.active() and (index != self.run.start or start < self.run.offset):
                 self.count_known = False
             self.run = None
@@ -538,6 +579,7 @@ class Case:
             self.emit(MASK, data=bit)
             self.emit(SWEEP, STATUS, data=end)
         self.group_end = max(self.group_end, end + 1)
+        self.sweep_until = end
 
     # whole case
 
@@ -575,7 +617,10 @@ class Case:
                     if actions is None:
                         self.frame_start(index, offset)
                         continue
+                    if index < self.sweep_until:
+                        self.fault(f"a group at entry {index} would wait for a sweep that runs to entry {self.sweep_until}")
                     self.hold_fresh = False
+                    self.core_held = 0
                     self.group_end = ends[number]
                     self.emit(ANCHOR, data=index)
                     self.emit(WAIT, data=index | offset << 20)
@@ -617,7 +662,7 @@ class Case:
         if total > MEMORY_WORDS:
             self.fault(f"{total} words do not fit the bench memory")
         video_ns = sum(entry["period"] for entry in self.entries) * PIXEL_NS
-        watchdog_us = int(video_ns / 1000 * 1.5 + self.spec.get("extra_us", 2000))
+        watchdog_us = int((video_ns + self.stopped_ns) / 1000 * 1.5 + self.spec.get("extra_us", 2000))
         header = [PROGRAM_BASE, video_base, len(self.entries), keys_base, watchdog_us, len(self.program), 0, 0]
         text = [f"// generated by model/make_cases.py from tests/cases/cases.json, case {self.name}", "@0"]
         text += [f"{word:016x}" for word in header]

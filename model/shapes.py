@@ -75,6 +75,24 @@ def pinch(x, y0, y1, right, left):
     ]
 
 
+def spikes(x0, x1, x2, x3, top, lines):
+    """Four spikes rising from far below to tips on line top. Each tip is point 15 or 17 of its
+    segment, so the two chords that meet there share a bank address, and both cross lines top to
+    top + lines - 1."""
+    sharpness = 1024 * lines
+    corners = [x0, x1, x2, x3]
+    points = []
+    for index in range(4):
+        start, end = corners[index], corners[(index + 1) % 4]
+        at = 17 / 32 if index % 2 == 0 else 15 / 32
+        c0 = top + sharpness * at * at
+        c1 = -2 * sharpness * at
+        c2 = sharpness
+        points += [(start, c0), (start + (end - start) / 3, c0 + c1 / 3),
+                   (start + 2 * (end - start) / 3, c0 + 2 * c1 / 3 + c2 / 3)]
+    return points
+
+
 SHAPES = {
     "rect": rect,
     "diamond": diamond,
@@ -82,6 +100,7 @@ SHAPES = {
     "zigzag": zigzag,
     "twice": twice,
     "pinch": pinch,
+    "spikes": spikes,
 }
 
 

@@ -2,9 +2,12 @@
 
 import numpy as np
 
-LANES = 4
+# LANES must equal the top level's parameter
+LANES = 3
 BOXES = 4 * LANES
 WORDS_PER_BOX = 12
+DESCRIPTOR_WORDS = 256
+STORED_BOXES = DESCRIPTOR_WORDS // WORDS_PER_BOX
 CHORDS_PER_BOX = 128
 STEPS = 32
 WIDTH = 1920
@@ -157,7 +160,8 @@ class Chords:
     """What one complete flattening run leaves: the lanes' attribute registers and chord banks."""
 
     def __init__(self, descriptor):
-        assert len(descriptor) == BOXES * WORDS_PER_BOX
+        """Words after those of box BOXES - 1 are only stored, never flattened."""
+        assert len(descriptor) >= BOXES * WORDS_PER_BOX
         self.attributes = []
         self.chords = []
         for box in range(BOXES):

@@ -21,6 +21,7 @@ module trough_msk_tb;
   localparam int OP_VIDEO_END = 13;
   localparam int OP_SWEEP = 14;
   localparam int OP_ANCHOR = 15;
+  localparam int OP_STOP = 16;
 
   localparam int MODE_EXACT = 0;
   localparam int MODE_OR_ZERO = 1;
@@ -99,10 +100,14 @@ module trough_msk_tb;
     $display("ERROR %s (test %s, operation %0d after %s, time %0t)", message, test_name, operation_index,
              anchor < 0 ? "power-up" : anchor == 'hFFFFF ? "the video" : $sformatf("video entry %0d", anchor), $time);
     $display("BENCH FAIL");
+    $error("bench failed");
     $finish;
   endtask
 
-  // clocks
+  // clocks, a stopped one halts low
+  logic core_stopped;
+  logic pix_stopped;
+
   initial begin
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -113,7 +118,9 @@ module trough_msk_tb;
     #1.3;
     forever begin
       #(core_half_ns);
-      clk_core = ~clk_core;
+      if (clk_core || !core_stopped) begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -122,7 +129,9 @@ module trough_msk_tb;
     #2.9;
     forever begin
       #6.734;
-      clk_pix = ~clk_pix;
+      if (clk_pix || !pix_stopped) begin
+        clk_pix = ~clk_pix;
+      end
     end
   end
 
@@ -153,6 +162,22 @@ module trough_msk_tb;
     #(duration_ns);
     set_reset(domain, 1'b1);
     reset_busy[domain] = 1'b0;
+  endtask
+
+  // clock stops
+  task automatic set_stopped(input int domain, input logic stopped);
+    case (domain)
+      DOMAIN_CORE: core_stopped = stopped;
+      DOMAIN_PIX:  pix_stopped = stopped;
+      default:     fail($sformatf("clock of domain %0d cannot be stopped", domain));
+    endcase
+  endtask
+
+  task automatic stop_clock(input int domain, input real delay_ns, input real duration_ns);
+    #(delay_ns);
+    set_stopped(domain, 1'b1);
+    #(duration_ns);
+    set_stopped(domain, 1'b0);
   endtask
 
   // register master
@@ -204,6 +229,17 @@ module trough_msk_tb;
     read_mask = '1;
   endtask
 
+  // an acknowledge already crossing may land within four clk_ctl cycles of rst_core_n falling
+  int core_reset_cycles;
+
+  always @(posedge clk_ctl) begin
+    if (rst_core_n) begin
+      core_reset_cycles = 0;
+    end else begin
+      core_reset_cycles++;
+    end
+  end
+
   // a second or repeated reg_ack shows as one with no access outstanding
   always @(posedge clk_ctl) begin
     #1;
@@ -217,7 +253,7 @@ module trough_msk_tb;
       if (reg_ack === 1'b1 && !rst_ctl_n) begin
         fail("reg_ack while rst_ctl_n is low");
       end
-      if (reg_ack === 1'b1 && !rst_core_n && reg_addr < 12'h200) begin
+      if (reg_ack === 1'b1 && !rst_core_n && reg_addr < 12'h200 && core_reset_cycles > 4) begin
         fail("reg_ack for a descriptor access while rst_core_n is low");
       end
     end
@@ -422,6 +458,8 @@ module trough_msk_tb;
     scan_mode = 1'b0;
     scan_in = '0;
     reset_busy = '0;
+    core_stopped = 1'b0;
+    pix_stopped = 1'b0;
     outstanding = 1'b0;
     drive_now = 1'b0;
     hold_extra = 0;
@@ -582,6 +620,17 @@ module trough_msk_tb;
           end
         end
         OP_ANCHOR: anchor = int'(data);
+        OP_STOP: begin
+          int domain;
+          real delay_ns;
+          real duration_ns;
+          domain = argument;
+          delay_ns = real'(data[31:16]);
+          duration_ns = real'(data[15:0]);
+          fork
+            stop_clock(domain, delay_ns, duration_ns);
+          join_none
+        end
         default: fail($sformatf("unknown operation %0d", code));
       endcase
     end
