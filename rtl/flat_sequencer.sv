@@ -177,9 +177,15 @@ module flat_sequencer #(
           point0    <= read_data[31:0];
           box_start <= read_data[31:0];
         end
-        2'd1: point1      <= read_data[31:0];
-        2'd2: point2      <= read_data[31:0];
-        default: point3_read <= read_data[31:0];
+        2'd1: begin
+          point1 <= read_data[31:0];
+        end
+        2'd2: begin
+          point2 <= read_data[31:0];
+        end
+        default: begin
+          point3_read <= read_data[31:0];
+        end
       endcase
     end else if (stepper_load) begin
       point0 <= point3_read;
