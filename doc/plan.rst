@@ -149,8 +149,9 @@ the flattener keeps, per coordinate, integer accumulators scaled by 2^15
 
 Point k (0 to 32) is (D_k + 2^14) >> 15, arithmetic, after k steps of
 D += E1, E1 += E2, E2 += E3. Point 32 equals P3. Chord k of the segment runs
-from point k to point k + 1. Accumulators of 36 bits hold every value that
-16-bit coordinates produce.
+from point k to point k + 1. Every point lies within the control points' hull,
+so D always fits 32 bits, and 32-bit accumulators that wrap give exact
+points.
 
 Chord word
 ----------
