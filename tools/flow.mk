@@ -7,6 +7,7 @@ EQUIV_EXE    ?= eqcheck
 # the open tools that stand in for steps these four don't cover
 YOSYS_EXE    ?= $(shell command -v yosys)
 VIEWER_EXE   ?= $(shell command -v openroad)
+KLAYOUT_EXE  ?= $(shell command -v klayout)
 
 # every run gets the same thread count, so that results repeat
 THREADS = $(NUM_CORES)
@@ -21,4 +22,5 @@ PNR_CMD = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # the picture comes from the open viewer, which reads the layout as DEF
 VIEW_CMD = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -no_splash -gui -exit
 
-TOOL_VERSIONS = $(SYNTH_EXE) --version; $(OPENROAD_EXE) -version; $(YOSYS_EXE) -V; $(VIEWER_EXE) -version
+TOOL_VERSIONS = $(SYNTH_EXE) --version; $(OPENROAD_EXE) -version; $(YOSYS_EXE) -V; $(VIEWER_EXE) -version; \
+	$(KLAYOUT_EXE) -v

@@ -28,6 +28,11 @@ set_port_buffer sg13g2_buf_1
 
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
+# nets kept by name for late changes
+# only the layout buffers the sorter's insert enable, since a net under dont_touch gets no
+# buffers here. Its name then stays on the driver side for a gate to be added by hand.
+set_dont_touch [get_nets {*.u_sorter.insert_enable}]
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 # results
