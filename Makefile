@@ -4,53 +4,96 @@ include flow/config.mk
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
 DESIGN    := trough_msk
-LANES     ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
-SYNTH_DIR := build/synth
-FLOOR_DIR := build/floorplan
-GPL_DIR   := build/gpl
-PLACE_DIR := build/place
-ORFS_WORK := build/orfs
+SYNTH_DIR := $(BUILD)/synth
+FLOOR_DIR := $(BUILD)/floorplan
+GPL_DIR   := $(BUILD)/gpl
+PLACE_DIR := $(BUILD)/place
+CTS_DIR   := $(BUILD)/cts
+GRT_DIR   := $(BUILD)/grt
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+ORFS_WORK := $(BUILD)/orfs
 RESULTS   := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN)/base
 LOGS      := $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
+REPORTS   := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
+
+SIGNOFF_DIR := $(BUILD)/$(DESIGN)
+
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: all synth floorplan gpl place ci check check_test picture report clean versions FORCE
+.PHONY: all synth floorplan gpl place cts grt route final gds views handoff ci check check_final check_test \
+	picture report clean versions FORCE
 all: place
 
 synth: $(SYNTH_DIR)/$(DESIGN).odb
 floorplan: $(FLOOR_DIR)/$(DESIGN).odb
 gpl: $(GPL_DIR)/$(DESIGN).odb
 place: $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/report.txt
+cts: $(CTS_DIR)/$(DESIGN).odb $(CTS_DIR)/report.txt
+grt: $(GRT_DIR)/$(DESIGN).odb $(GRT_DIR)/report.txt
+route: $(ROUTE_DIR)/$(DESIGN).odb
+final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/report.txt
+gds: $(FINAL_DIR)/$(DESIGN).gds place cts grt final views check_final
 ci: gpl check_test
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 
 # content stamps
-# a stamp is rewritten only when the hash of its stage's inputs changes, so a stage reruns
-# on new content and never on a new date alone
+# a stamp is rewritten only when the hash of its stage's inputs and settings changes, so a
+# stage reruns on new content and never on a new date or folder alone
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -c1-64; echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
-
-FLOW_FILES  = flow/config.mk tools/flow.mk Makefile flow/write_def.tcl
-FLOOR_HOOKS = $(addprefix flow/,floorplan_util.tcl make_tracks.tcl fastroute.tcl scan_replace.tcl \
-	macro_place.tcl keepouts.tcl pdn.tcl)
-GPL_HOOKS   = $(addprefix flow/,floorplan_util.tcl first_placement.tcl spares.tcl scan_stitch.tcl pins.tcl)
 
 # odb to def
 define export_def
 	ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_CMD) flow/write_def.tcl > $(dir $(2))write_def.log 2>&1
 endef
 
+# one stock stage: the earlier stage's database in, this stage's database, constraints and DEF out
+# $(1) stage folder, $(2) earlier folder, $(3) name of the input in the stock flow, $(4) its
+# targets, $(5) name of the output, $(6) name of the output constraints if not $(5)
+define stage
+	rm -f $(RESULTS)/$(5).odb && mkdir -p $(RESULTS)
+	cp $(2)/$(DESIGN).odb $(RESULTS)/$(3).odb
+	cp $(2)/$(DESIGN).sdc $(RESULTS)/$(3).sdc
+	$(ORFS) $(4)
+	cp $(RESULTS)/$(5).odb $(1)/$(DESIGN).odb
+	cp $(RESULTS)/$(or $(6),$(5)).sdc $(1)/$(DESIGN).sdc
+	$(call export_def,$(1)/$(DESIGN).odb,$(1)/$(DESIGN).def)
+endef
+
+FLOW_FILES     = tools/flow.mk flow/write_def.tcl
+SYNTH_SETTINGS = LANES SYNTH_EFFORT SLOW_LIB_FILES DONT_USE_CELLS ADDITIONAL_LEFS
+FLOOR_HOOKS    = $(addprefix flow/,floorplan_util.tcl make_tracks.tcl fastroute.tcl floorplan_edits.tcl \
+	scan_replace.tcl ties.tcl macro_place.tcl keepouts.tcl pdn.tcl)
+FLOOR_SETTINGS = CORE_SITES CORE_ROWS LANE_CHANNEL BUS_CHANNEL WEST_CHANNEL MACRO_KEEPOUT BACK_KEEPOUT \
+	MACRO_PLACE_HALO REMOVE_ABC_BUFFERS SKIP_REPAIR_TIE_FANOUT
+GPL_HOOKS      = $(addprefix flow/,floorplan_util.tcl first_placement.tcl spares.tcl scan_stitch.tcl \
+	ties.tcl pins.tcl global_placement_edits.tcl)
+GPL_SETTINGS   = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SPARE_PITCH SCAN_CHAINS \
+	SCAN_CHAIN_CLOCKS SCAN_MAX_LENGTH
+PLACE_SETTINGS = CORNERS FAST_LIB_FILES CAP_MARGIN SLEW_MARGIN
+CTS_HOOKS      = $(addprefix flow/,floorplan_util.tcl clock_entry.tcl clock_balance.tcl post_cts.tcl) \
+	$(wildcard $(dir $(SDC_FILE))*.sdc)
+CTS_SETTINGS   = CTS_ARGS SRAM_CLOCK_EARLY FLOW_SDC_FILE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	TNS_END_PERCENT SKIP_CTS_REPAIR_TIMING
+GRT_HOOKS      = $(addprefix flow/,fastroute.tcl global_route_layers.tcl)
+GRT_SETTINGS   = GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+	MAX_REPAIR_ANTENNAS_ITER_GRT
+ROUTE_SETTINGS = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION OR_SEED
+FINAL_SETTINGS = USE_FILL
+
 # synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) tools/synth.tcl $(FLOW_FILES),$(LANES) $(SYNTH_EFFORT) $(RTL_FILES))
+	$(call stamp,$(RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) tools/synth.tcl $(FLOW_FILES),$(SYNTH_SETTINGS) RTL_FILES)
 
 $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/reports $(RESULTS)/1_* && mkdir -p $(SYNTH_DIR)/reports $(RESULTS)
@@ -69,52 +112,117 @@ $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/inputs.sha256
 	cp $(LOGS)/1_synth.log $(SYNTH_DIR)/
 	$(call export_def,$(SYNTH_DIR)/$(DESIGN).odb,$(SYNTH_DIR)/$(DESIGN).def)
 
-# outline, macros, keep-outs, scan flops and power grid
+# outline, macros, keep-outs, scan flops, shared ties and power grid
 $(FLOOR_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(SYNTH_DIR)/$(DESIGN).odb $(SYNTH_DIR)/$(DESIGN).sdc $(FLOOR_HOOKS) $(FLOW_FILES),$(CORE_SITES) $(CORE_ROWS))
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN).odb $(SYNTH_DIR)/$(DESIGN).sdc $(FLOOR_HOOKS) $(FLOW_FILES),$(FLOOR_SETTINGS))
 
 $(FLOOR_DIR)/$(DESIGN).odb: $(FLOOR_DIR)/inputs.sha256
-	rm -f $(RESULTS)/2_* && mkdir -p $(RESULTS)
-	cp $(SYNTH_DIR)/$(DESIGN).odb $(RESULTS)/1_synth.odb
-	cp $(SYNTH_DIR)/$(DESIGN).sdc $(RESULTS)/1_synth.sdc
-	$(ORFS) do-floorplan
-	cp $(RESULTS)/2_floorplan.odb $(FLOOR_DIR)/$(DESIGN).odb
-	cp $(RESULTS)/2_floorplan.sdc $(FLOOR_DIR)/$(DESIGN).sdc
+	rm -f $(RESULTS)/2_*
+	$(call stage,$(FLOOR_DIR),$(SYNTH_DIR),1_synth,do-floorplan,2_floorplan)
 	cp $(LOGS)/2_*.log $(FLOOR_DIR)/
-	$(call export_def,$(FLOOR_DIR)/$(DESIGN).odb,$(FLOOR_DIR)/$(DESIGN).def)
 
-# spares, scan chains, pins and global placement
+# spares, scan chains, ties by place, pins and global placement
 $(GPL_DIR)/inputs.sha256: $(FLOOR_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOOR_DIR)/$(DESIGN).odb $(FLOOR_DIR)/$(DESIGN).sdc $(GPL_HOOKS) $(FLOW_FILES),)
+	$(call stamp,$(FLOOR_DIR)/$(DESIGN).odb $(FLOOR_DIR)/$(DESIGN).sdc $(GPL_HOOKS) $(FLOW_FILES),$(GPL_SETTINGS))
 
 $(GPL_DIR)/$(DESIGN).odb: $(GPL_DIR)/inputs.sha256
-	rm -f $(RESULTS)/3_* && mkdir -p $(RESULTS)
-	cp $(FLOOR_DIR)/$(DESIGN).odb $(RESULTS)/2_floorplan.odb
-	cp $(FLOOR_DIR)/$(DESIGN).sdc $(RESULTS)/2_floorplan.sdc
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	cp $(RESULTS)/3_3_place_gp.odb $(GPL_DIR)/$(DESIGN).odb
-	cp $(FLOOR_DIR)/$(DESIGN).sdc $(GPL_DIR)/$(DESIGN).sdc
+	rm -f $(RESULTS)/3_*
+	$(call stage,$(GPL_DIR),$(FLOOR_DIR),2_floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp,2_floorplan)
 	cp $(LOGS)/3_1_*.log $(LOGS)/3_2_*.log $(LOGS)/3_3_*.log $(GPL_DIR)/
-	$(call export_def,$(GPL_DIR)/$(DESIGN).odb,$(GPL_DIR)/$(DESIGN).def)
 
 # repair and detailed placement
 $(PLACE_DIR)/inputs.sha256: $(GPL_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(GPL_DIR)/$(DESIGN).odb $(GPL_DIR)/$(DESIGN).sdc $(FLOW_FILES),)
+	$(call stamp,$(GPL_DIR)/$(DESIGN).odb $(GPL_DIR)/$(DESIGN).sdc $(FLOW_FILES),$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place* && mkdir -p $(RESULTS)
-	cp $(GPL_DIR)/$(DESIGN).odb $(RESULTS)/3_3_place_gp.odb
 	cp $(GPL_DIR)/$(DESIGN).sdc $(RESULTS)/2_floorplan.sdc
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	cp $(RESULTS)/3_place.odb $(PLACE_DIR)/$(DESIGN).odb
-	cp $(RESULTS)/3_place.sdc $(PLACE_DIR)/$(DESIGN).sdc
+	$(call stage,$(PLACE_DIR),$(GPL_DIR),3_3_place_gp,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place)
 	cp $(LOGS)/3_4_*.log $(LOGS)/3_5_*.log $(PLACE_DIR)/
-	$(call export_def,$(PLACE_DIR)/$(DESIGN).odb,$(PLACE_DIR)/$(DESIGN).def)
 
-# run record
-$(PLACE_DIR)/report.txt: $(PLACE_DIR)/$(DESIGN).odb flow/report.tcl
-	ODB_FILE=$(PLACE_DIR)/$(DESIGN).odb SDC_FILE=$(PLACE_DIR)/$(DESIGN).sdc \
-	LIB_FILES="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+# clock trees, then setup and hold repair against the propagated clocks
+$(CTS_DIR)/inputs.sha256: $(PLACE_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).sdc $(CTS_HOOKS) $(FLOW_FILES),$(CTS_SETTINGS))
+
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha256
+	rm -f $(RESULTS)/4_*
+	$(call stage,$(CTS_DIR),$(PLACE_DIR),3_place,do-4_1_cts do-4_cts,4_cts)
+	cp $(LOGS)/4_*.log $(CTS_DIR)/
+
+# global routing with repair on its parasitics
+$(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(CTS_DIR)/$(DESIGN).sdc $(GRT_HOOKS) $(FLOW_FILES),$(GRT_SETTINGS))
+
+$(GRT_DIR)/$(DESIGN).odb: $(GRT_DIR)/inputs.sha256
+	rm -f $(RESULTS)/5_* $(REPORTS)/congestion*.rpt
+	$(call stage,$(GRT_DIR),$(CTS_DIR),4_cts,do-5_1_grt,5_1_grt)
+	cp $(LOGS)/5_1_*.log $(GRT_DIR)/
+	-cp $(REPORTS)/congestion*.rpt $(GRT_DIR)/
+
+# detailed routing, antenna repair and fill cells
+$(ROUTE_DIR)/inputs.sha256: $(GRT_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(GRT_DIR)/$(DESIGN).odb $(GRT_DIR)/$(DESIGN).sdc $(FLOW_FILES),$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route*
+	$(call stage,$(ROUTE_DIR),$(GRT_DIR),5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
+	cp $(LOGS)/5_2_*.log $(LOGS)/5_3_*.log $(ROUTE_DIR)/
+	-cp $(REPORTS)/5_route_drc.rpt $(REPORTS)/drt_antennas.log $(ROUTE_DIR)/
+
+# final report, extraction, DEF, netlist and GDS
+$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).sdc $(FLOW_FILES),$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha256
+	rm -f $(RESULTS)/6_*
+	mkdir -p $(RESULTS)
+	cp $(ROUTE_DIR)/$(DESIGN).odb $(RESULTS)/5_route.odb
+	cp $(ROUTE_DIR)/$(DESIGN).sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN).spef
+	cp $(LOGS)/6_*.log $(FINAL_DIR)/
+	cp $(RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
+	cp $(LOGS)/6_1_merge.log $(FINAL_DIR)/
+
+# hand-off views: abstract LEF, a timing model for each corner, and the extracted SPEF
+# each model is written in a session of its own, since with both corners loaded the fast one
+# takes the slow clock-to-output. The ports' driving cells come out of the constraints first,
+# or the models would count them into every arc.
+handoff: $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
+
+$(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib &: $(FINAL_DIR)/$(DESIGN).def
+	cp $(FINAL_DIR)/$(DESIGN).odb $(RESULTS)/6_final.odb
+	cp $(FINAL_DIR)/$(DESIGN).spef $(RESULTS)/6_final.spef
+	sed '/^set_driving_cell /d' $(FINAL_DIR)/$(DESIGN).sdc > $(RESULTS)/6_final.sdc
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/$(DESIGN)_fast.lib $(FINAL_DIR)/
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN).lef $(FINAL_DIR)/
+	cp $(LOGS)/generate_abstract.log $(FINAL_DIR)/
+
+# views at the paths that sign-off reads
+views: $(SIGNOFF_DIR)/synth.v $(SIGNOFF_DIR)/final.def $(SIGNOFF_DIR)/final.gds
+
+$(SIGNOFF_DIR)/synth.v: $(SYNTH_DIR)/$(DESIGN).odb
+	mkdir -p $(@D) && cp $(SYNTH_DIR)/$(DESIGN).v $@
+
+$(SIGNOFF_DIR)/final.def: $(FINAL_DIR)/$(DESIGN).def
+	mkdir -p $(@D) && cp $< $@
+
+$(SIGNOFF_DIR)/final.gds: $(FINAL_DIR)/$(DESIGN).gds
+	mkdir -p $(@D) && cp $< $@
+
+# run records
+$(PLACE_DIR)/report.txt $(CTS_DIR)/report.txt $(GRT_DIR)/report.txt: %/report.txt: %/$(DESIGN).odb flow/report.tcl
+	ODB_FILE=$*/$(DESIGN).odb SDC_FILE=$*/$(DESIGN).sdc STAGE=$(notdir $*) \
+	LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_CMD) flow/report.tcl > $@.log 2>&1
 	awk '/ cells$$/ { total = $$1; area = $$2 } / RM_IHPSG13/ { macros += $$1; macro_area += $$2 } \
 	  / sg13g2_(buf|dlygate)/ { buffers += $$1; buffer_area += $$2 } \
@@ -124,22 +232,37 @@ $(PLACE_DIR)/report.txt: $(PLACE_DIR)/$(DESIGN).odb flow/report.tcl
 	grep -v '^\[' $@.log | sed -n '/^== run record/,$$p' >> $@
 	cat $@
 
+$(FINAL_DIR)/report.txt: $(FINAL_DIR)/$(DESIGN).def flow/report.tcl
+	ODB_FILE=$(FINAL_DIR)/$(DESIGN).odb SDC_FILE=$(FINAL_DIR)/$(DESIGN).sdc STAGE=final \
+	SPEF_FILE=$(FINAL_DIR)/$(DESIGN).spef LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) flow/report.tcl > $@.log 2>&1
+	grep -v '^\[' $@.log | sed -n '/^== run record/,$$p' > $@
+	cat $@
+
 report: $(PLACE_DIR)/report.txt
 
-picture: doc/placement.png
+# pictures
+picture: doc/placement.png doc/layout.png
 
 doc/placement.png: $(PLACE_DIR)/$(DESIGN).odb flow/placement_image.tcl
-	DEF_FILE=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	DEF_FILE=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
 	$(VIEW_CMD) flow/placement_image.tcl > $(PLACE_DIR)/placement_image.log 2>&1
 	ls -l $@
 
+doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
+	DEF_FILE=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
+	$(VIEW_CMD) flow/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1
+	ls -l $@
+	test $$(stat -c %s $@) -lt 307200
+
 # layout checks against the floorplan and scan targets
-CHECK_LAYOUT = LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
-	VIEWER_EXE=$(VIEWER_EXE) scripts/check_layout.sh
+CHECK_LAYOUT = LEF_FILES="$(LEF_FILES)" VIEWER_EXE=$(VIEWER_EXE) scripts/check_layout.sh
 
 check: $(PLACE_DIR)/$(DESIGN).odb
 	PLACEMENT=detailed $(CHECK_LAYOUT) $(PLACE_DIR)/$(DESIGN).def
+
+check_final: $(FINAL_DIR)/$(DESIGN).def
+	PLACEMENT=detailed $(CHECK_LAYOUT) $(FINAL_DIR)/$(DESIGN).def
 
 check_test: $(GPL_DIR)/$(DESIGN).odb
 	PLACEMENT=global $(CHECK_LAYOUT) --self-test $(GPL_DIR)/$(DESIGN).def
@@ -148,6 +271,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(GPL_DIR) $(PLACE_DIR) $(ORFS_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(GPL_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) \
+	  $(FINAL_DIR) $(SIGNOFF_DIR) $(ORFS_WORK)
 
 FORCE:

@@ -79,8 +79,9 @@ proc snap_down { offset pitch } {
 
 # macro plan, lower-left corners in dbu
 # lane bands are stacked from the south edge of the west column, each with bank 1 mirrored
-# below its channel and bank 0 above it. The span buffers take the upper row of each band in
-# the middle column, and the descriptor sits at the north edge above them.
+# below its channel and bank 0 above it. A strip of WEST_CHANNEL stays free west of the banks.
+# The span buffers take the upper row of each band in the middle column, and the descriptor
+# sits at the north edge above them.
 proc macro_plan { } {
   lassign [core_box] x0 y0 x1 y1
   set row [row_height]
@@ -95,7 +96,8 @@ proc macro_plan { } {
   set bank_a_offset [snap_up [expr { $bank_height + [dbu $::env(LANE_CHANNEL)] }] $row]
   set band_pitch [snap_up [expr { $bank_a_offset + $bank_height + [dbu $::env(BACK_KEEPOUT)] }] $row]
   set span_offset [snap_down [expr { $bank_a_offset + $bank_height - [$span getHeight] }] $row]
-  set middle_x [expr { $x0 + [snap_up [expr { $bank_width + [dbu $::env(BUS_CHANNEL)] }] $site] }]
+  set west_x [expr { $x0 + [snap_up [dbu $::env(WEST_CHANNEL)] $site] }]
+  set middle_x [expr { $west_x + [snap_up [expr { $bank_width + [dbu $::env(BUS_CHANNEL)] }] $site] }]
 
   set plan {}
   for { set lane 0 } { $lane < [lane_count] } { incr lane } {
@@ -104,8 +106,8 @@ proc macro_plan { } {
     if { [llength $banks] != 2 } {
       utl::error FLW 901 "lane $lane has [llength $banks] chord banks, expected 2"
     }
-    lappend plan [list [lindex $banks 0] $x0 [expr { $band_y + $bank_a_offset }] R0]
-    lappend plan [list [lindex $banks 1] $x0 $band_y MX]
+    lappend plan [list [lindex $banks 0] $west_x [expr { $band_y + $bank_a_offset }] R0]
+    lappend plan [list [lindex $banks 1] $west_x $band_y MX]
     set spans [lane_macros $::span_master $lane]
     if { [llength $spans] != 1 } {
       utl::error FLW 902 "lane $lane has [llength $spans] span buffers, expected 1"

@@ -12,6 +12,16 @@ foreach blockage [$block getBlockages] {
 }
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
 
+# west channel
+# wires from the flattener pass the west ends of the banks on their way into the lane channels,
+# so no cell stands between the banks and the core edge
+set west [[lindex [lane_macros $::chord_master 0] 1] getBBox]
+set top [[lindex [lane_macros $::chord_master [expr { [lane_count] - 1 }]] 0] getBBox]
+lassign [core_box] x0 y0 x1 y1
+if { [$west xMin] > $x0 } {
+  odb::dbBlockage_create $block $x0 $y0 [$west xMin] [$top yMax]
+}
+
 # channel mouths
 # the lane channels empty into the bus channel at their east end. A soft blockage there keeps
 # the global placer from packing cells into the mouth, which the lane's wires need

@@ -25,9 +25,9 @@ if [ "${1:-}" = "--self-test" ]; then
   fi
   check "$def" > "$scratch/original.log" || true
   check "$scratch/turned.def" > "$scratch/turned.log" || true
-  if grep -q '^FAIL macros' "$scratch/original.log" || ! grep -q '^check_layout:' "$scratch/original.log"; then
+  if grep -q '^FAIL \(macros\|nets\|names\)' "$scratch/original.log" || ! grep -q '^check_layout:' "$scratch/original.log"; then
     cat "$scratch/original.log"
-    echo "self-test: the macros of the original already fail"
+    echo "self-test: the macros, kept nets or names of the original already fail"
     exit 1
   fi
   if grep -q '^FAIL macros: .* turned R180' "$scratch/turned.log"; then
@@ -36,6 +36,39 @@ if [ "${1:-}" = "--self-test" ]; then
   else
     cat "$scratch/turned.log"
     echo "self-test: a bank turned R180 passed"
+    exit 1
+  fi
+
+  # status_read renamed must fail the kept nets check
+  sed 's/^\( *- \)u_reg_if\.status_read /\1u_reg_if.status_read_lost /' "$def" > "$scratch/renamed.def"
+  if cmp -s "$def" "$scratch/renamed.def"; then
+    echo "self-test: no net status_read found to rename"
+    exit 1
+  fi
+  check "$scratch/renamed.def" > "$scratch/renamed.log" || true
+  if grep -q '^FAIL nets: 0 nets named u_reg_if.status_read' "$scratch/renamed.log"; then
+    grep '^FAIL nets' "$scratch/renamed.log"
+    echo "self-test: a lost status_read fails, as it must"
+  else
+    cat "$scratch/renamed.log"
+    echo "self-test: a lost status_read passed"
+    exit 1
+  fi
+
+  # read_strobe renamed after an instance must fail the names check
+  instance=$(awk '/^COMPONENTS/ { found = 1; next } found && /^ *- [A-Za-z_0-9]+ / { print $2; exit }' "$def")
+  sed "s/^\( *- \)u_reg_if\.read_strobe /\1$instance /" "$def" > "$scratch/clash.def"
+  if [ -z "$instance" ] || cmp -s "$def" "$scratch/clash.def"; then
+    echo "self-test: no net read_strobe or no instance found"
+    exit 1
+  fi
+  check "$scratch/clash.def" > "$scratch/clash.log" || true
+  if grep -q "^FAIL names: $instance names a net and an instance" "$scratch/clash.log"; then
+    grep '^FAIL names' "$scratch/clash.log"
+    echo "self-test: a net named after an instance fails, as it must"
+  else
+    cat "$scratch/clash.log"
+    echo "self-test: a net named after an instance passed"
     exit 1
   fi
   exit 0

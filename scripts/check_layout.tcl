@@ -104,12 +104,13 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
   if { [$bank_a getOrient] != "R0" || [$bank_b getOrient] != "MX" } {
     fail "lane $lane: banks are [$bank_a getOrient] and [$bank_b getOrient], expected R0 above MX"
   }
-  if { [$box_a xMin] != [$core xMin] || [$box_b xMin] != [$core xMin] } {
-    fail "lane $lane: banks not at the west edge of the core"
+  set west [expr { [$core xMin] + $::env(WEST_CHANNEL) * $dbu }]
+  if { abs([$box_a xMin] - $west) > $dbu || abs([$box_b xMin] - $west) > $dbu } {
+    fail "lane $lane: banks not $::env(WEST_CHANNEL) um inside the west edge of the core"
   }
   set channel [expr { [$box_a yMin] - [$box_b yMax] }]
-  if { $channel < 80 * $dbu || $channel > 140 * $dbu } {
-    fail "lane $lane: channel of [um $channel] um between the banks, expected about 100"
+  if { abs($channel - $::env(LANE_CHANNEL) * $dbu) > 4 * $dbu } {
+    fail "lane $lane: channel of [um $channel] um between the banks, LANE_CHANNEL is $::env(LANE_CHANNEL)"
   }
   set back [expr { [$box_b yMin] - $previous_top }]
   if { $lane > 0 && ($back < $::env(BACK_KEEPOUT) * $dbu || $back > 10 * $dbu) } {
@@ -287,12 +288,17 @@ proc clock_root { net } {
   return ""
 }
 
-# the scan input pins a net reaches, through buffers
+proc is_inverter { inst } {
+  return [string match sg13g2_inv* [[$inst getMaster] getName]]
+}
+
+# the scan input pins a net reaches, through buffers and pairs of inverters; a pin behind an
+# odd count of inverters is returned as inverted
 proc scan_loads { net } {
   set found {}
-  set stack [list $net]
+  set stack [list [list $net 0]]
   while { [llength $stack] } {
-    set net [lindex $stack end]
+    lassign [lindex $stack end] net inverted
     set stack [lrange $stack 0 end-1]
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
@@ -300,18 +306,18 @@ proc scan_loads { net } {
       }
       set inst [$iterm getInst]
       if { [is_scan_flop $inst] && [[$iterm getMTerm] getName] == "SCD" } {
-        lappend found $inst
-      } elseif { [is_buffer $inst] } {
+        lappend found [expr { $inverted ? "inverted" : $inst }]
+      } elseif { [is_buffer $inst] || [is_inverter $inst] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend stack [$output getNet]
+            lappend stack [list [$output getNet] [expr { $inverted ^ [is_inverter $inst] }]]
           }
         }
       }
     }
     foreach bterm [$net getBTerms] {
       if { [string match scan_out* [$bterm getName]] } {
-        lappend found $bterm
+        lappend found [expr { $inverted ? "inverted" : $bterm }]
       }
     }
   }
@@ -340,6 +346,10 @@ for { set chain 0 } { $chain < [llength $chain_clocks] } { incr chain } {
       break
     }
     set next [lindex $loads 0]
+    if { $next == "inverted" } {
+      fail "chains: chain $chain is inverted after $length flops"
+      break
+    }
     if { [string match *dbBTerm* $next] } {
       if { [$next getName] != "scan_out\[$chain\]" } {
         fail "chains: chain $chain ends on [$next getName]"
@@ -384,20 +394,20 @@ foreach inst [$block getInsts] {
     incr unchained
   }
 }
-# scan_en reaches every scan flop through a buffer tree of fanout 8 at most, built by the
-# repair that follows global placement
+# scan_en reaches every scan flop through a tree of buffers and inverter pairs of fanout 8 at
+# most, built by the repairs that follow global placement
 set enable [$block findNet scan_en]
 if { $enable == "NULL" } {
   fail "chains: no scan_en net"
 } elseif { !$legal } {
   puts "skip scan_en tree: buffered by the repair after global placement"
 } else {
-  set stack [list $enable]
+  set stack [list [list $enable 0]]
   set reached 0
   set widest 0
   set buffers 0
   while { [llength $stack] } {
-    set net [lindex $stack end]
+    lassign [lindex $stack end] net inverted
     set stack [lrange $stack 0 end-1]
     set fanout 0
     foreach iterm [$net getITerms] {
@@ -406,14 +416,14 @@ if { $enable == "NULL" } {
       }
       incr fanout
       set inst [$iterm getInst]
-      if { [is_buffer $inst] } {
+      if { [is_buffer $inst] || [is_inverter $inst] } {
         incr buffers
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] } {
-            lappend stack [$output getNet]
+            lappend stack [list [$output getNet] [expr { $inverted ^ [is_inverter $inst] }]]
           }
         }
-      } elseif { [is_scan_flop $inst] && [[$iterm getMTerm] getName] == "SCE" } {
+      } elseif { [is_scan_flop $inst] && [[$iterm getMTerm] getName] == "SCE" && !$inverted } {
         incr reached
       }
     }
@@ -426,7 +436,7 @@ if { $enable == "NULL" } {
   if { $reached != $scan_flops || $widest > 8 } {
     fail "chains: scan_en reaches $reached of $scan_flops scan flops, widest fanout $widest"
   } else {
-    pass "chains: scan_en tree of $buffers buffers, fanout 8 at most"
+    pass "chains: scan_en tree of $buffers buffers and inverters, fanout 8 at most"
   }
 }
 if { [dict size $seen] == 0 } {
@@ -450,6 +460,44 @@ if { [dict size $clusters] == 0 } {
   fail "spares: no spare cluster found"
 } else {
   pass "spares: [dict size $clusters] clusters"
+}
+
+# nets kept by name for late changes, each with a driver and a load
+set kept [list u_reg_if.status_read 1 u_reg_if.read_strobe 1 *.u_sorter.insert_enable $lanes]
+set found {}
+foreach net [$block getNets] {
+  foreach { pattern count } $kept {
+    if { [string match $pattern [name_of $net]] && [llength [$net getITerms]] >= 2 } {
+      dict incr found $pattern
+    }
+  }
+}
+set missing 0
+foreach { pattern count } $kept {
+  set seen [expr { [dict exists $found $pattern] ? [dict get $found $pattern] : 0 }]
+  if { $seen != $count } {
+    fail "nets: $seen nets named $pattern, expected $count"
+    incr missing
+  }
+}
+if { $missing == 0 } {
+  pass "nets: status_read, read_strobe and $lanes sorter insert enables kept"
+}
+
+# names that an instance and a net share, which netlist readers refuse
+set clashes 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] != "NULL" } {
+    if { $clashes < 5 } {
+      fail "names: [name_of $net] names a net and an instance"
+    }
+    incr clashes
+  }
+}
+if { $clashes == 0 } {
+  pass "names: no net shares its name with an instance"
+} elseif { $clashes > 5 } {
+  fail "names: $clashes nets in all"
 }
 
 # supplies

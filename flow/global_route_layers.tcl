@@ -1,0 +1,4 @@
+# crowding Metal2 slows the router, so it and Metal3 keep most of their tracks free
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
