@@ -1,0 +1,21 @@
+run,date,commit,stage,lanes,instances,utilization_pct,wns_core_ns,wns_pix_ns,wns_ctl_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
+ties-stock,2026-12-21,a85a662+,place,4,78261,56.2,-3.410,-2.290,3.695,-14.027,-0.276,,,1373192,ties.rst
+lanes-3,2026-12-21,1acec96+,place,3,59845,56.2,-0.589,1.011,4.134,-4.062,-0.293,,,1080571,lanes.rst
+lanes-4,2026-12-21,1acec96+,place,4,75865,55.8,-3.521,-2.313,2.677,-25.386,-0.278,,,1355239,lanes.rst
+lanes-5,2026-12-21,1acec96+,place,5,91344,54.3,-3.051,-2.606,2.654,-59.226,-0.269,,,1626802,lanes.rst
+cts-first,2026-12-21,1acec96+,cts,3,64391,57.2,0.266,1.286,3.974,0.000,0.100,,,1113162,clock_trees.rst
+grt-first,2026-12-21,1acec96+,grt,3,,,,,,,,11891,,,lanes.rst
+grt-channel160,2026-12-21,1acec96+,grt,3,,,,,,,,8001,,,lanes.rst
+grt-bus150,2026-12-21,1acec96+,grt,3,65947,58.1,-3.893,1.965,2.532,-100.458,-1.492,6612,,1146307,lanes.rst
+grt-density055,2026-12-21,1acec96+,grt,3,66871,58.1,-1.829,1.333,2.542,-84.351,-0.924,9693,,1145912,lanes.rst
+grt-bus150-partial,2026-12-21,1acec96+,grt,3,64446,57.6,0.698,2.040,5.086,0.000,0.100,73,,1128058,lanes.rst
+grt-released,2026-12-21,1acec96+,grt,3,,,0.826,1.942,5.024,0.000,0.099,51,,,lanes.rst
+grt-iterations100,2026-12-21,25d4609+,grt,3,64108,57.3,0.773,2.112,4.371,0.000,0.099,51,,1116970,lanes.rst
+grt-west12,2026-12-21,25d4609+,grt,3,62661,56.7,0.895,1.594,3.743,0.000,0.100,0,,1096201,lanes.rst
+grt-west12b,2026-12-21,ab87c38+,grt,3,,,,,,,,17,,,lanes.rst
+full-2,2026-12-21,ab87c38+,place,3,60408,56.2,-1.184,0.147,3.635,-23.721,-0.279,,,1078432,first_pass.rst
+full-2,2026-12-21,ab87c38+,cts,3,62501,56.7,0.896,1.042,3.543,0.000,0.100,,,1095738,first_pass.rst
+full-2,2026-12-21,ab87c38+,grt,3,63868,57.0,1.060,1.300,3.589,0.000,0.100,0,,1106026,first_pass.rst
+full-2,2026-12-21,ab87c38+,final,3,63878,57.0,0.996,1.592,3.787,0.000,0.054,0,0,1106080,first_pass.rst
+lanes-4-final,2026-12-21,ab87c38+,place,4,76134,53.7,-3.353,-3.007,3.641,-39.445,-0.267,,,1354161,lanes.rst
+lanes-5-final,2026-12-21,ab87c38+,place,5,91820,43.7,-3.149,-2.499,3.624,-9.821,-0.271,,,1629170,lanes.rst
