@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(abspath $(SDC_FILE))
 
 .PHONY: all synth floorplan gpl place cts grt route final gds views handoff ci check check_final check_test \
-	picture report clean versions FORCE
+	picture report clean versions FORCE signoff check_scan check_x check_targets check_pins checks_self_test
 all: place
 
 synth: $(SYNTH_DIR)/$(DESIGN).odb
@@ -42,6 +42,40 @@ final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/report.txt
 gds: $(FINAL_DIR)/$(DESIGN).gds place cts grt final views check_final
 ci: gpl check_test
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
+	signoff run signoff/$(DESIGN).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
+	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
+	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
+
+# own checks beside the sign-off command
+CHECKS_DIR = $(BUILD)/checks
+
+check_scan: $(FINAL_DIR)/$(DESIGN).def
+	WORK=$(CHECKS_DIR)/scan_shift THREADS=$(THREADS) SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
+	scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN).def
+
+check_x: $(SYNTH_DIR)/$(DESIGN).odb
+	WORK=$(CHECKS_DIR)/xcheck SIM_EXE=$(SIM_EXE) scripts/xcheck.sh $(SYNTH_DIR)/$(DESIGN).v
+
+check_targets: $(FINAL_DIR)/$(DESIGN).def
+	WORK=$(CHECKS_DIR)/targets UTIL_MIN=$(UTIL_MIN) UTIL_MAX=$(UTIL_MAX) \
+	scripts/check_targets.py $(FINAL_DIR)/$(DESIGN).def
+
+check_pins: $(SYNTH_DIR)/$(DESIGN).odb
+	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
+
+checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
+	WORK=$(CHECKS_DIR)/scan_shift_self THREADS=$(THREADS) SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
+	scripts/scan_shift.sh --self-test $(FINAL_DIR)/$(DESIGN).def
+	WORK=$(CHECKS_DIR)/xcheck_self SIM_EXE=$(SIM_EXE) scripts/xcheck.sh --self-test $(SYNTH_DIR)/$(DESIGN).v
+	WORK=$(CHECKS_DIR)/targets_self scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
+	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
+
+# the whole sign-off of the level from a clean checkout, then the own checks
+signoff: gds
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
+	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test
 
 # content stamps
 # a stamp is rewritten only when the hash of its stage's inputs and settings changes, so a
