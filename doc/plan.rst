@@ -408,6 +408,73 @@ arrives in the cycle of the clearing read sets the bit again after the clear.
 Toggles are not used, because a reset of one side alone would read as an
 event.
 
+Floorplan
+=========
+
+Data flows from west to east. The west column holds the lane bands, stacked
+from the south edge. In each band the bank of bank 0 (R0, pins down) faces
+bank 1 (MX, pins up) across a channel of 160 um that holds the capture
+registers and the crossing units. Back-to-back banks of neighbouring lanes
+abut with a 6 um keep-out. A bus channel of 150 um east of the banks carries
+the flattener's chord write bus and the line control. Each lane's span buffer
+(R0, pins down) sits east of its banks, with the queue, sorter and span former
+under it. The descriptor SRAM sits at the north edge above the span buffer
+column, with the flattener below it and reg_if east of it under the register
+pins. The renderer fills the east column, with its key output registers at the
+east edge. Soft blockages keep the channel mouths free for routing, and a free
+strip of 24 um runs west of the banks.
+
+======================================  ===========
+pins                                    edge
+======================================  ===========
+vid_*, key_*, clk_pix, rst_pix_n        east
+reg_*, clk_ctl, rst_ctl_n               north
+clk_core, rst_core_n, scan_*            south
+======================================  ===========
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails under TopMetal1
+and TopMetal2 straps, and every SRAM gets Metal5 stripes across its Metal4
+supply pins, connected up to TopMetal1.
+
+Clock trees
+-----------
+
+Each clock enters at the edge its logic faces: clk_core at the south edge
+between the bank column and the span buffer column, clk_pix at the east edge
+and clk_ctl at the north edge. Leaf clusters have at most 8 sinks, the IHP
+fanout limit. The SRAM clock pins are joined to the tree up to 0.5 ns ahead
+of their clock's registers, for hold into A_DIN, A_BM and A_ADDR.
+
+Scan and spare cells
+====================
+
+Every flop is replaced by a scan flop after the floorplan, and the chains are
+stitched by location after the first global placement. No chain mixes clocks
+or ends on the first stage of a synchronizer, and none exceeds 2,000 flops.
+
+=======  ========  ==========================
+chain    clock     flops (LANES = 3, full-2)
+=======  ========  ==========================
+0 to 4   clk_core  1,180 (chain 4: 1,179)
+5, 6     clk_pix   1,717
+7        clk_ctl   206
+=======  ========  ==========================
+
+Spare clusters hold 16 gates (three NAND2, three NOR2, two AND2, OR2, XOR2,
+two INV, MUX2, A21OI, O21AI and BUF_4), tie cells and their flops. Spare gates
+have tied inputs and are never changed by the tools. Spare flops sit on their
+domain's clock tree, reset and scan chain.
+
+================  ========  ======  ======================================
+cluster           clock     flops   place
+================  ========  ======  ======================================
+lane0 to lane2    clk_core  2       beside each lane's sorter
+reg_if            clk_ctl   6       in reg_if, under the register pins
+bridge            clk_core  4       at the clk_core side of the bridge
+grid0 to grid18   nearest   2       on a 400 um grid over the rest of the
+                                    core, clocked like the flops near them
+================  ========  ======  ======================================
+
 Sizes and margins
 =================
 
@@ -456,10 +523,21 @@ insert enable).
 Outline
 -------
 
-The 13 macros cover 1.201 mm2. With a first estimate of 0.85 mm2 of standard
-cells after scan replacement, spare cells included, 56% utilization needs a
-core of 3.66 mm2, which at 3:2 is about 2.34 x 1.56 mm. The outline is fixed
-at RTL freeze from the measured cell area.
+At four lanes the 13 macros cover 1.201 mm2, and a first estimate of 0.85 mm2
+of standard cells put 56% utilization at a core of about 2.34 x 1.56 mm. At
+three lanes the 10 macros cover 0.919 mm2, and the placed standard cells after
+scan replacement, spare cells included, measured 1.078 mm2 (run full-2 at
+placement, Trough-MSK runs, first pass). 56% of a 3:2 outline then gives the
+outline fixed at RTL freeze:
+
+===============  ==================================
+die              2336.16 x 1557.36 um (3.638 mm2)
+core             2316.00 x 1534.68 um (3.554 mm2)
+utilization      56.2% placed, 57.0% routed
+===============  ==================================
+
+The die keeps a margin of 10.08 um at each side and 11.34 um at top and
+bottom, a whole number of sites and rows.
 
 Lane count
 ----------
@@ -479,3 +557,11 @@ LANES   placed instances (cells     macros
 
 Three lanes give 12 boxes, 6 chord banks and 3 span buffers. The descriptor
 SRAM keeps its 256 words, so the words of boxes 12 to 20 are plain storage.
+
+RTL freeze
+==========
+
+The RTL is frozen as of the first full pass to GDS at LANES = 3 (run full-2),
+together with the outline above. From then on every RTL change names the
+report, review finding or failing test that calls for it, and the late changes
+of the A1 stepping go in as metal-only changes on the frozen database.
