@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# tools/four_state_sim.sh FILELIST TOP [gates]
+# tools/four_state_sim.sh FILELIST TOP [rtl|gates] [+PLUSARG ...]
 set -euo pipefail
 
 simulator=${SIM_EXE:-poppy}
@@ -11,7 +11,24 @@ fi
 
 # a netlist runs with the cell models' timing blocks off, from X
 options=(sim -f "$1" --top "$2" --seed 1)
-if [ "${3:-}" = gates ]; then
-  options+=(-nospecify)
-fi
+case "${3:-rtl}" in
+  rtl) ;;
+  gates) options+=(-nospecify) ;;
+  *)
+    echo "four_state_sim: the third argument must be rtl or gates, not $3" >&2
+    exit 2
+    ;;
+esac
+
+# the testbench's own plusargs
+shift $(($# < 3 ? $# : 3))
+for plusarg in "$@"; do
+  case "$plusarg" in
+    +*) options+=("$plusarg") ;;
+    *)
+      echo "four_state_sim: $plusarg is not a plusarg" >&2
+      exit 2
+      ;;
+  esac
+done
 exec "$simulator" "${options[@]}"
