@@ -52,7 +52,7 @@ ci: gpl check_test
 CHECKS_DIR = $(BUILD)/checks
 
 check_scan: $(FINAL_DIR)/$(DESIGN).def
-	WORK=$(CHECKS_DIR)/scan_shift THREADS=$(THREADS) SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
+	WORK=$(CHECKS_DIR)/scan_shift SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
 	scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN).def
 
 check_x: $(SYNTH_DIR)/$(DESIGN).odb
@@ -66,7 +66,7 @@ check_pins: $(SYNTH_DIR)/$(DESIGN).odb
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
 
 checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
-	WORK=$(CHECKS_DIR)/scan_shift_self THREADS=$(THREADS) SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
+	WORK=$(CHECKS_DIR)/scan_shift_self SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
 	scripts/scan_shift.sh --self-test $(FINAL_DIR)/$(DESIGN).def
 	WORK=$(CHECKS_DIR)/xcheck_self SIM_EXE=$(SIM_EXE) scripts/xcheck.sh --self-test $(SYNTH_DIR)/$(DESIGN).v
 	WORK=$(CHECKS_DIR)/targets_self scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # scripts/scan_shift.sh [--self-test] NETLIST.v|LAYOUT.def
-# WORK (scratch folder), THREADS and SCAN_CHAIN_CLOCKS may come from the environment
+# WORK (scratch folder) and SCAN_CHAIN_CLOCKS may come from the environment
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
+simulate=$root/tools/four_state_sim.sh
 chains=8
 
 self_test=0
@@ -18,24 +19,27 @@ if [ $# -ne 1 ] || [ ! -s "$1" ]; then
 fi
 input=$(realpath "$1")
 
-for tool in yosys verilator python3; do
+[ -x "$simulate" ] || { echo "scan_shift: $simulate is missing" >&2; exit 2; }
+for tool in python3 timeout; do
   command -v "$tool" > /dev/null || { echo "scan_shift: $tool is not on PATH" >&2; exit 2; }
 done
 : "${PDK_ROOT:?scan_shift: PDK_ROOT is not set}"
 work=${WORK:-$(mktemp -d "${TMPDIR:-/tmp}/scan_shift.XXXXXX")}
 mkdir -p "$work"
 work=$(realpath "$work")
-threads=${THREADS:-8}
 
-# views
+# models
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-macro_libs=()
-for macro in RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
-  macro_libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+cells=$kit/sg13g2_stdcell/verilog
+srams=$kit/sg13g2_sram/verilog
+macros=(RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist)
+models=("$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v")
+for macro in "${macros[@]}"; do
+  models+=("$srams/$macro.v")
 done
-for view in "$cell_lib" "${macro_libs[@]}" "$root/tb/models/sg13g2_slgcp_1.sv"; do
-  [ -s "$view" ] || { echo "scan_shift: missing view $view" >&2; exit 2; }
+models+=("$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+for model in "${models[@]}" "$here/scan_shift.sv"; do
+  [ -s "$model" ] || { echo "scan_shift: missing $model" >&2; exit 2; }
 done
 
 # netlist of a layout
@@ -48,13 +52,13 @@ case "$input" in
       # the kit's technology LEF has no via rules for the power grid's generated vias
       echo "read_lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
       echo "read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
-      for lib in "${macro_libs[@]}"; do
-        macro=$(basename "$lib" _slow_1p08V_125C.lib)
+      for macro in "${macros[@]}"; do
         echo "read_lef $kit/sg13g2_sram/lef/$macro.lef"
       done
       echo "read_def $input"
       echo "write_verilog $netlist"
     } > "$work/to_verilog.tcl"
+    rm -f "$netlist"
     openroad -no_init -no_splash -exit "$work/to_verilog.tcl" > "$work/to_verilog.log" 2>&1 || true
     if [ ! -s "$netlist" ]; then
       grep -E 'ERROR|Error' "$work/to_verilog.log" | head -5 >&2
@@ -70,23 +74,6 @@ case "$input" in
     exit 2
     ;;
 esac
-
-# cell functions from the Liberty, which has none for the clock gate
-yosys -q -p "read_liberty -ignore_miss_func $cell_lib; write_verilog -noattr $work/cells.v" > "$work/cells.log" 2>&1 || {
-  cat "$work/cells.log" >&2
-  echo "scan_shift: no cell models from $cell_lib" >&2
-  exit 2
-}
-if grep -q '^module sg13g2_slgcp_1\b' "$work/cells.v"; then
-  echo "scan_shift: the Liberty now models sg13g2_slgcp_1, which clashes with the testbench model" >&2
-  exit 2
-fi
-# shift never reads the srams, so they are empty shells
-yosys -q -p "read_liberty -lib ${macro_libs[*]}; write_verilog -noattr -blackboxes $work/macros.v" > "$work/macros.log" 2>&1 || {
-  cat "$work/macros.log" >&2
-  echo "scan_shift: no sram shells" >&2
-  exit 2
-}
 
 # chain lengths from the structure
 python3 "$here/scan_shift.py" lengths "$netlist" "$chains" > "$work/lengths.txt" || true
@@ -105,27 +92,24 @@ if [ "${#clocks[@]}" -ne "$chains" ]; then
   exit 2
 fi
 
-# build and run one netlist
+# run one netlist with the kit's cells, from X
 simulate() {
   local name=$1
   local source=$2
   local folder=$work/$name
   rm -rf "$folder"
   mkdir -p "$folder"
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-      --x-assign unique --x-initial unique -j "$threads" --top-module scan_shift_tb \
-      --Mdir "$folder/obj" -o shift \
-      "$work/cells.v" "$root/tb/models/sg13g2_slgcp_1.sv" "$work/macros.v" "$source" "$here/scan_shift.sv" \
-      > "$folder/build.log" 2>&1; then
-    grep -E '%Error' "$folder/build.log" | head -5
-    echo "scan_shift: the $name netlist did not build (log in $folder/build.log)"
-    return 2
-  fi
+  # the testbench comes first, so that its time unit holds for the netlist too
+  {
+    echo "+define+FUNCTIONAL"
+    printf '%s\n' "$here/scan_shift.sv" "$source" "${models[@]}"
+  } > "$folder/files.f"
   local status=0
-  timeout 1800 "$folder/obj/shift" +verilator+rand+reset+2 +verilator+seed+7 "${lengths[@]}" +seed=7 \
+  timeout 600 "$simulate" "$folder/files.f" scan_shift_tb gates "${lengths[@]}" +seed=7 \
     > "$folder/run.log" 2>&1 || status=$?
   grep -E '^(chain|FAIL|SHIFT)' "$folder/run.log"
   if [ "$status" -ne 0 ]; then
+    grep -iE 'error|not on path' "$folder/run.log" | head -5
     echo "scan_shift: the $name run ended with exit $status (log in $folder/run.log)"
     return 2
   fi
