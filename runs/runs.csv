@@ -19,3 +19,4 @@ full-2,2026-12-21,ab87c38+,grt,3,63868,57.0,1.060,1.300,3.589,0.000,0.100,0,,110
 full-2,2026-12-21,ab87c38+,final,3,63878,57.0,0.996,1.592,3.787,0.000,0.054,0,0,1106080,first_pass.rst
 lanes-4-final,2026-12-21,ab87c38+,place,4,76134,53.7,-3.353,-3.007,3.641,-39.445,-0.267,,,1354161,lanes.rst
 lanes-5-final,2026-12-21,ab87c38+,place,5,91820,43.7,-3.149,-2.499,3.624,-9.821,-0.271,,,1629170,lanes.rst
+signoff-first,2026-12-21,e6da94c,signoff,3,63878,57.0,0.935,,,0.000,0.069,0,0,1106080,signoff_first.rst
