@@ -20,3 +20,7 @@ full-2,2026-12-21,ab87c38+,final,3,63878,57.0,0.996,1.592,3.787,0.000,0.054,0,0,
 lanes-4-final,2026-12-21,ab87c38+,place,4,76134,53.7,-3.353,-3.007,3.641,-39.445,-0.267,,,1354161,lanes.rst
 lanes-5-final,2026-12-21,ab87c38+,place,5,91820,43.7,-3.149,-2.499,3.624,-9.821,-0.271,,,1629170,lanes.rst
 signoff-first,2026-12-21,e6da94c,signoff,3,63878,57.0,0.935,,,0.000,0.069,0,0,1106080,signoff_first.rst
+full-3,2026-12-21,6186367,place,3,60456,55.9,0.984,1.827,3.708,0.000,-0.280,,,1068870,placement_repair.rst
+full-3,2026-12-21,6186367,cts,3,64531,57.4,0.846,0.141,3.449,0.000,0.100,,,1122874,placement_repair.rst
+full-3,2026-12-21,6186367,grt,3,64848,57.5,0.970,1.073,3.562,0.000,0.102,7,,1125198,placement_repair.rst
+full-3,2026-12-21,6186367,final,3,64860,57.5,0.949,0.782,3.729,0.000,0.094,7,0,1125264,placement_repair.rst
