@@ -120,7 +120,9 @@ First review
        chosen.
      - Run record "Lane count from cell count": the first floorplan at
        LANES = 3 overflowed by 11,891 tracks, and wider lane and bus
-       channels brought global route overflow to 0 (run full-2).
+       channels brought global route overflow to 0 (run full-2). With setup
+       repair at placement (run full-3) 7 tracks remain, which detailed
+       routing clears without a violation.
    * - R11
      - The chord bank read path was budgeted with 0.1 ns of setup, but the
        capture register is a scan flop that needs 0.33 ns.
