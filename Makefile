@@ -114,7 +114,6 @@ GPL_HOOKS      = $(addprefix flow/,floorplan_util.tcl first_placement.tcl spares
 	ties.tcl pins.tcl global_placement_edits.tcl)
 GPL_SETTINGS   = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SPARE_PITCH SCAN_CHAINS \
 	SCAN_CHAIN_CLOCKS SCAN_MAX_LENGTH
-PLACE_HOOKS    = flow/placement_repair.tcl
 PLACE_SETTINGS = CORNERS FAST_LIB_FILES CAP_MARGIN SLEW_MARGIN POST_RESIZE_TCL
 CTS_HOOKS      = $(addprefix flow/,floorplan_util.tcl clock_entry.tcl clock_balance.tcl post_cts.tcl) \
 	$(wildcard $(dir $(SDC_FILE))*.sdc)
@@ -167,7 +166,7 @@ $(GPL_DIR)/$(DESIGN).odb: $(GPL_DIR)/inputs.sha256
 
 # repair and detailed placement
 $(PLACE_DIR)/inputs.sha256: $(GPL_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(GPL_DIR)/$(DESIGN).odb $(GPL_DIR)/$(DESIGN).sdc $(PLACE_HOOKS) $(FLOW_FILES),$(PLACE_SETTINGS))
+	$(call stamp,$(GPL_DIR)/$(DESIGN).odb $(GPL_DIR)/$(DESIGN).sdc $(FLOW_FILES),$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/$(DESIGN).odb: $(PLACE_DIR)/inputs.sha256
 	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place* && mkdir -p $(RESULTS)

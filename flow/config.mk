@@ -84,7 +84,6 @@ export GPL_ROUTABILITY_DRIVEN         = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/first_placement.tcl
 export PRE_IO_PLACEMENT_TCL           = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/global_placement_edits.tcl
-export POST_RESIZE_TCL                = $(FLOW_DIR)/placement_repair.tcl
 export SPARE_PITCH                   ?= 400
 
 # scan chains, in the order of the scan ports

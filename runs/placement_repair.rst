@@ -1,6 +1,6 @@
-========================
+=========================
 Setup repair at placement
-========================
+=========================
 
 Run full-2 left timing repair to the clock tree stage, so the placed design
 read clk_core -1.184 ns with ideal clocks, beyond the 5% of the period (-0.38
@@ -31,3 +31,25 @@ Global routing now ends with 7 tracks of overflow on 7 gcell edges, where
 full-2 ended with none. Detailed routing finished without a violation and
 the antenna check found none. The overflow was not traced to its place in
 this run.
+
+Sign-off and decision
+=====================
+
+A whole sign-off run on full-3 was stopped after its timing checks had
+failed, with every other check passed up to then::
+
+  FAIL  electrical   13 of 19 items passed
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst g_lane[2].u_span_buffer.u_macro/A_CLK
+         1.32 ns (at most 0.5952), u_flattener.u_desc_port.u_descriptors.u_macro/A_CLK 1.319 ns
+  FAIL  clocks       21 of 22 items passed
+    fail port_skew/func/slow_1p08V_125C/clk_pix: 0.9267 ns (at most 0.5),
+         u_renderer.key_data[30]$_DFF_PP0_/CLK at 2.735, mean 1.808; 54 of 57 port registers over
+
+The buffers that repair added at placement changed the trees that followed:
+two SRAM clock pins were left on slow nets, and the key output registers
+lost their balance. The flow's own record does not read clock pin slew or
+port skew, so it showed neither. The hook was taken out again, and the flow
+is back at full-2, which passes sign-off. Placed timing before the tree
+therefore stays at clk_core -1.184 ns; a repair at placement that leaves the
+trees as they were (for example one that stops at -0.38 ns, or a tree that
+rebalances SRAM pins after it) has not been tried.
