@@ -176,7 +176,7 @@ The flattener computes, with dx = x1 - x0 and dy = y1 - y0 in Q12.3 units:
 * first = max((yl + 3) >> 3, 0) and last = min((yh - 5) >> 3, 2047)
 * valid = box enabled, dy != 0 and first <= last; an invalid chord is written
   as an all-zero word
-* slope = sign(dx) sign(dy) min(floor(|dx| 2^7 / |dy|), 2^19 - 1)
+* slope = sign(dx) sign(dy) min(floor(abs(dx) 2^7 / abs(dy)), 2^19 - 1)
 * x_first = sat20((xl << 4) + (((8 first + 4 - yl) * slope) >> 3))
 
 where >> is an arithmetic shift and sat20 saturates to the signed 20-bit
@@ -390,18 +390,18 @@ flattening, hold_taken and chords_valid into clk_ctl). Every other transfer is
 a four-phase request and acknowledge whose request and acknowledge pass
 two-flop synchronizers and whose payload is held stable under the request:
 
-=====================  =================  ====================================
-transfer               direction          payload
-=====================  =================  ====================================
-register bridge        clk_ctl - clk_core address, write, data; read data back
-line request           clk_pix - clk_core line number
-line-done              clk_core - clk_pix line number
-frame start            clk_pix - clk_core none
-run-done event         clk_core - clk_ctl none
-flatten_overrun event  clk_core - clk_ctl none
-late_line event        clk_pix - clk_ctl  none
-line cycle report      clk_core - clk_ctl 16-bit cycle count
-=====================  =================  ====================================
+=====================  ===================  ====================================
+transfer               direction            payload
+=====================  ===================  ====================================
+register bridge        clk_ctl - clk_core   address, write, data; read data back
+line request           clk_pix - clk_core   line number
+line-done              clk_core - clk_pix   line number
+frame start            clk_pix - clk_core   none
+run-done event         clk_core - clk_ctl   none
+flatten_overrun event  clk_core - clk_ctl   none
+late_line event        clk_pix - clk_ctl    none
+line cycle report      clk_core - clk_ctl   16-bit cycle count
+=====================  ===================  ====================================
 
 Status events set sticky bits in clk_ctl that clear on read. An event that
 arrives in the cycle of the clearing read sets the bit again after the clear.
