@@ -13,7 +13,7 @@ plan (Trough-MSK block plan).
 Ports
 =====
 
-The widths below are those of the default parameters (LANES = 4,
+The widths below are those of the default parameters (LANES = 3,
 CHAINS = 8). Only scan_in and scan_out depend on a parameter, with a width of
 CHAINS.
 
@@ -202,7 +202,7 @@ reg_addr[8:1] selects the 48-bit descriptor word w (0 to 255) and reg_addr[0]
 selects its half. Box b takes words 12b to 12b + 11, that is register
 addresses 24b to 24b + 23, and control point k of box b (0 to 11) is word
 12b + k. The attributes of box b are therefore at address 24b + 1. Words
-12 x BOXES to 255 (addresses 0x180 to 0x1FF with LANES = 4) are stored and
+12 x BOXES to 255 (addresses 0x120 to 0x1FF with LANES = 3) are stored and
 read back but not used.
 
 ====  =========  =========  ===========================================  ======

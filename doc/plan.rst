@@ -244,7 +244,7 @@ Column c of box b inside its span [xl, xr) gets the coverage
 and v = 0 outside every span or when the span count is 0. Pair p (0 to 959)
 holds columns 2p and 2p + 1.
 
-Each key starts at 0 and folds the boxes in box order 0 to 15. A box takes
+Each key starts at 0 and folds the boxes in box order 0 to BOXES - 1. A box takes
 part in key A when enable and key_a are set, and in key B when enable and
 key_b are set. For a taking part box with coverage v:
 
