@@ -10,7 +10,9 @@ minutes, 45 of them in DRC, and ended::
 
   SIGNOFF PASS trough_msk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The pending list is empty. A whole run in a scratch copy on the same layout
+The pending list is empty. After the trial of runs/placement_repair.rst was
+taken out, ``make gds`` gave the same layout again, and a second whole run at
+that commit ended in SIGNOFF PASS with the same figures. A whole run in a scratch copy on the same layout
 had failed only on the bench run reset_core, where an acknowledge already
 crossing into clk_ctl landed 25 ns after rst_core_n fell. The interface now
 allows that window (four clk_ctl cycles), and the bench checks it.
