@@ -67,3 +67,9 @@ max = 656
 [[goal]]
 figure = "bench_key_latency"
 max = 8
+
+# outline fixed at RTL freeze: 2336.16 x 1557.36 um, 3:2, 56% utilization with spares
+[[goal]]
+figure = "die_area_um2"
+min = 3636000
+max = 3640000
