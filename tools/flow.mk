@@ -14,7 +14,8 @@ THREADS = $(NUM_CORES)
 
 # synthesis, driven by tools/synth.tcl from the environment
 SYNTH_EFFORT ?= medium
-SYNTH_CMD = $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+SYNTH_RECORD ?= $(SYNTH_DIR)/run.json
+SYNTH_CMD = $(SYNTH_EXE) --run-record $(SYNTH_RECORD) tools/synth.tcl
 
 # one script in the layout tool, outside the stock stages
 PNR_CMD = $(OPENROAD_EXE) -no_init -no_splash -threads $(THREADS) -exit
