@@ -276,14 +276,20 @@ $(FINAL_DIR)/report.txt: $(FINAL_DIR)/$(DESIGN).def flow/report.tcl
 report: $(PLACE_DIR)/report.txt
 
 # pictures
-picture: doc/placement.png doc/layout.png
+picture: doc/placement.png doc/layout.png runs/layout_routed.png
 
 doc/placement.png: $(PLACE_DIR)/$(DESIGN).odb flow/placement_image.tcl
 	DEF_FILE=$(PLACE_DIR)/$(DESIGN).def IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
 	$(VIEW_CMD) flow/placement_image.tcl > $(PLACE_DIR)/placement_image.log 2>&1
 	ls -l $@
 
-doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
+doc/layout.png: $(FINAL_DIR)/$(DESIGN).def flow/floorplan_image.py
+	DEF_FILE=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
+	$(KLAYOUT_EXE) -zz -r flow/floorplan_image.py > $(FINAL_DIR)/floorplan_image.log 2>&1
+	ls -l $@
+	test $$(stat -c %s $@) -lt 307200
+
+runs/layout_routed.png: $(FINAL_DIR)/$(DESIGN).def flow/layout_image.tcl
 	DEF_FILE=$(FINAL_DIR)/$(DESIGN).def IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
 	$(VIEW_CMD) flow/layout_image.tcl > $(FINAL_DIR)/layout_image.log 2>&1
 	ls -l $@
@@ -309,3 +315,4 @@ clean:
 	  $(FINAL_DIR) $(SIGNOFF_DIR) $(ORFS_WORK)
 
 FORCE:
+
