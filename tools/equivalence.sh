@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # tools/equivalence.sh LAYOUT.def|NETLIST.v [WORK]
-# LANES, HINTS (a stages folder of gatesyn) and EQUIV_BUDGET in seconds may come from the environment
+# LANES, HINTS (a stages folder of gatesyn), EQUIV_BUDGET in seconds and DESIGN_JSON (the design's
+# description, whose paths count from the project's root) may come from the environment
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -31,7 +32,9 @@ mkdir -p "$work/in" "$work/out"
 # views
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$root/design.json")
+description=$(realpath "${DESIGN_JSON:-$root/design.json}")
+[ -s "$description" ] || { echo "equivalence: no design description at $description" >&2; exit 2; }
+macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$description")
 libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 lefs=("$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef")
 for macro in $macros; do
@@ -81,7 +84,7 @@ open(target, "w").write(text)
 EOF
 
 # reference
-rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$description")
 parameters=()
 [ -n "${LANES:-}" ] && parameters=(-G "LANES=$LANES")
 lib_flags=()
