@@ -32,6 +32,8 @@ module trough_msk_tb;
   localparam int DOMAIN_PIX = 1;
   localparam int DOMAIN_CTL = 2;
 
+  localparam real CTL_PERIOD_NS = 20.0;
+
   // clocks and resets
   logic clk_core;
   logic clk_pix;
@@ -139,7 +141,7 @@ module trough_msk_tb;
     clk_ctl = 1'b0;
     #5.1;
     forever begin
-      #10.0;
+      #(CTL_PERIOD_NS / 2.0);
       clk_ctl = ~clk_ctl;
     end
   end
@@ -148,6 +150,7 @@ module trough_msk_tb;
   logic [2:0] reset_busy;
 
   task automatic set_reset(input int domain, input logic level);
+    break_calm(domain);
     case (domain)
       DOMAIN_CORE: rst_core_n = level;
       DOMAIN_PIX:  rst_pix_n = level;
@@ -166,6 +169,7 @@ module trough_msk_tb;
 
   // clock stops
   task automatic set_stopped(input int domain, input logic stopped);
+    break_calm(domain);
     case (domain)
       DOMAIN_CORE: core_stopped = stopped;
       DOMAIN_PIX:  pix_stopped = stopped;
@@ -186,9 +190,90 @@ module trough_msk_tb;
   int          hold_extra;
   logic [31:0] read_mask;
 
+  // access latency, in clk_ctl edges from the one that samples reg_req to
+  // the one that asserts reg_ack
+  localparam int  LOCAL_LATENCY = 1;
+  localparam real SETTLE_NS = 16 * CTL_PERIOD_NS;
+  localparam real HOLD_REACH_NS = 1000.0;
+
+  // lanes going idle, then the longest run
+  localparam int  RUN_CYCLES = 656 + 39400;
+
+  int   ctl_edges;
+  int   idle_limit;
+  int   run_limit;
+  int   local_worst;
+  int   idle_worst;
+  int   run_worst;
+  int   accesses_timed;
+  int   accesses_untimed;
+  real  calm_since [3];
+  logic [2:0] calm_broken;
+  logic hold_written;
+  real  hold_since;
+  real  run_until;
+
+  always @(posedge clk_ctl) begin
+    ctl_edges++;
+  end
+
+  // covers an access sampled two edges after a descriptor reg_ack, while the
+  // core side's ack may still be falling. each term takes 1 ns more for a
+  // synchronizer that resolves a cycle late.
+  function automatic int descriptor_bound(input real core_ns, input int waits);
+    return int'(4.0 + $floor(((8 + waits) * core_ns + 1.0) / CTL_PERIOD_NS)
+                + $floor((3.0 * core_ns + 1.0) / CTL_PERIOD_NS));
+  endfunction
+
+  // a run can only follow a vid_frame that met a clear flatten_hold
+  always @(posedge clk_pix) begin
+    if (vid_frame === 1'b1 && (!hold_written || $realtime - hold_since < HOLD_REACH_NS)) begin
+      run_until = $realtime + RUN_CYCLES * 2.0 * core_half_ns + HOLD_REACH_NS;
+    end
+  end
+
+  // a reset or a clock stop voids the latency of the accesses around it
+  task automatic break_calm(input int domain);
+    calm_since[domain] = $realtime;
+    calm_broken[domain] = 1'b1;
+  endtask
+
+  task automatic check_latency(input logic [11:0] address, input int latency, input logic in_run);
+    if (address >= 12'h200) begin
+      if (latency > local_worst) begin
+        local_worst = latency;
+      end
+      if (latency != LOCAL_LATENCY) begin
+        fail($sformatf("register access to 0x%03h acknowledged after %0d clk_ctl cycles, expected %0d",
+                       address, latency, LOCAL_LATENCY));
+      end
+    end else if (in_run) begin
+      if (latency > run_worst) begin
+        run_worst = latency;
+      end
+      if (latency > run_limit) begin
+        fail($sformatf("descriptor access to 0x%03h during a run acknowledged after %0d clk_ctl cycles, expected at most %0d",
+                       address, latency, run_limit));
+      end
+    end else begin
+      if (latency > idle_worst) begin
+        idle_worst = latency;
+      end
+      if (latency > idle_limit) begin
+        fail($sformatf("descriptor access to 0x%03h with no run acknowledged after %0d clk_ctl cycles, expected at most %0d",
+                       address, latency, idle_limit));
+      end
+    end
+    accesses_timed++;
+  endtask
+
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] rdata);
     int cycles;
+    int sampled_at;
+    real raised_at;
+    logic ctl_settled;
+    logic core_settled;
     rdata = '0;
     if (!drive_now) begin
       @(negedge clk_ctl);
@@ -200,6 +285,14 @@ module trough_msk_tb;
     reg_req = 1'b1;
     outstanding = 1'b1;
     cycles = 0;
+    sampled_at = ctl_edges + 1;
+    raised_at = $realtime;
+    if (write && address == 12'h800 && !data[0]) begin
+      hold_written = 1'b0;
+    end
+    ctl_settled = rst_ctl_n && ($realtime - calm_since[DOMAIN_CTL] >= SETTLE_NS);
+    core_settled = rst_core_n && !core_stopped && ($realtime - calm_since[DOMAIN_CORE] >= SETTLE_NS);
+    calm_broken = '0;
     // an access cut by rst_ctl_n starts afresh after the release
     forever begin
       @(negedge clk_ctl);
@@ -215,6 +308,19 @@ module trough_msk_tb;
       end
     end
     outstanding = 1'b0;
+
+    if (write && address == 12'h800 && data[0]) begin
+      hold_written = 1'b1;
+      hold_since = $realtime;
+    end
+    ctl_settled &= !calm_broken[DOMAIN_CTL];
+    core_settled &= !calm_broken[DOMAIN_CORE];
+    if (ctl_settled && (core_settled || address >= 12'h200)) begin
+      check_latency(address, ctl_edges - sampled_at, run_until > raised_at);
+    end else begin
+      accesses_untimed++;
+    end
+
     repeat (hold_extra) @(negedge clk_ctl);
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -464,6 +570,17 @@ module trough_msk_tb;
     drive_now = 1'b0;
     hold_extra = 0;
     read_mask = '1;
+    local_worst = 0;
+    idle_worst = 0;
+    run_worst = 0;
+    accesses_timed = 0;
+    accesses_untimed = 0;
+    ctl_edges = 0;
+    calm_since = '{0.0, 0.0, 0.0};
+    calm_broken = '1;
+    hold_written = 1'b1;
+    hold_since = -HOLD_REACH_NS;
+    run_until = 0.0;
     video_go = 1'b0;
     started = 1'b0;
     anchor = -1;
@@ -506,6 +623,10 @@ module trough_msk_tb;
     rst_pix_n = 1'b1;
     #58.4;
     rst_ctl_n = 1'b1;
+    break_calm(DOMAIN_CORE);
+    break_calm(DOMAIN_CTL);
+    idle_limit = descriptor_bound(2.0 * core_half_ns, 0);
+    run_limit = descriptor_bound(2.0 * core_half_ns, 8);
     repeat (4) @(negedge clk_ctl);
     started = 1'b1;
 
@@ -636,6 +757,8 @@ module trough_msk_tb;
     end
 
     $display("lines checked %0d (%0d exact), key latency at most %0d", lines_checked, lines_exact, latency_max);
+    $display("register accesses timed %0d (%0d around a reset or clock stop not timed), latency %0d local (limit %0d), descriptor at most %0d with no run (limit %0d) and %0d during a run (limit %0d)",
+             accesses_timed, accesses_untimed, local_worst, LOCAL_LATENCY, idle_worst, idle_limit, run_worst, run_limit);
     $display("BENCH PASS");
     $finish;
   end
