@@ -10,6 +10,12 @@ chord banks and the lanes run on clk_core. The three clocks are asynchronous
 to one another. Number formats, units and crossings are given in the block
 plan (Trough-MSK block plan).
 
+The block is delivered in two steppings with the same ports and pins. A1 is a
+metal-only change of A0 (Trough-MSK block plan, A1 stepping) that differs in
+two points: status bit 5 shows a sorter overflow, and crossings at column 1920
+or beyond are dropped, which changes the key at the right edge of the picture.
+The text marks what holds for A1 only. Everything else holds for both.
+
 Ports
 =====
 
@@ -92,6 +98,29 @@ bits   content
 
 key_data has no defined value while key_valid is low.
 
+The key of each box follows the arithmetic of the block plan (Trough-MSK
+block plan, Key value). A0 keeps the crossings beyond the right edge of the
+picture. A1 drops every crossing at column 1920 or beyond, so the span of a
+box that covers column 1919 stays open to the largest x code, and its columns
+in the picture take the coverage of the left edge alone.
+
+=========================  ==========================  ========================
+right edge xr (column)     A0, columns up to 1919      A1
+=========================  ==========================  ========================
+xr <= 1919                 ramp of width 2^s at xr     same as A0
+1920 <= xr <= 1918 + 2^s   ramp on columns             coverage of the left
+                           xr - 2^s + 1 to 1919        edge alone, which is
+                                                       full key unless the
+                                                       left-edge ramp
+                                                       reaches them
+xr >= 1919 + 2^s           no ramp at the right edge   same as A0
+=========================  ==========================  ========================
+
+Here s is the box's softness code clamped to 10 and 2^s its ramp width.
+Even-odd and nonzero fill treat the dropped crossings alike. The A1 rule
+awaits approval by the switcher software group (Trough-MSK block plan,
+A1 stepping).
+
 Video timing
 ============
 
@@ -151,10 +180,7 @@ clk_ctl. An access runs as follows:
 
 The block registers reg_req next to the pin and starts a new access only after
 the registered reg_req has been seen low since the last reg_ack. A reg_req
-that stays high after reg_ack therefore never starts a second access. The
-number of cycles to reg_ack is not fixed. Accesses to the descriptor window
-cross to clk_core and wait for a cycle in which the flattener does not read
-the SRAM.
+that stays high after reg_ack therefore never starts a second access.
 
 reg_ack stays low while the logic behind the addressed register is in reset.
 No access is acknowledged while rst_ctl_n is asserted, and an access to the
@@ -166,6 +192,46 @@ assertion.
 An access that has not been acknowledged when rst_ctl_n is asserted starts
 afresh after the release if reg_req is still high. A descriptor write of such
 an access may have been performed already.
+
+Access latency
+--------------
+
+Latency is counted in clk_ctl cycles from the rising edge that first samples
+reg_req high to the rising edge that asserts reg_ack. reg_ack falls on the
+next rising edge, whether or not reg_req is still high.
+
+An access to an address of 0x200 or above is answered in clk_ctl and takes
+exactly 1 cycle. An access to the descriptor window crosses to clk_core and
+back through two-flop synchronizers, and it waits for the cycles in which the
+flattener reads the SRAM. Outside a run the flattener does not read it.
+During a run it reads for at most 4 consecutive clk_core cycles, or 8 when a
+frame start restarts the run in the last of them. With a clk_core period of
+T ns and W such cycles, the latency of a descriptor access in cycles is at
+most::
+
+    4 + floor(((8 + W) T + 1) / 20) + floor((3 T + 1) / 20)
+
+The bound covers an access whose reg_req is sampled on the second rising edge
+after the one that asserted the previous reg_ack, the earliest that the
+protocol allows, when the previous access was to the descriptor window too
+and its acknowledge is still falling in clk_core. The 1 ns in each term
+allows for a synchronizer that resolves one cycle late. The block is
+specified at clk_core 7.518 ns, but the register port works at any clk_core
+period, and a slower clk_core only lengthens the descriptor accesses. At
+7.518 ns the bound gives:
+
+==========================================  ==  ======
+descriptor access                           W   cycles
+==========================================  ==  ======
+no run active                               0   8
+run active                                  4   9
+run active and restarted by a frame start   8   11
+==========================================  ==  ======
+
+These latencies hold for an access that starts with rst_ctl_n released, and
+for a descriptor access also with rst_core_n released and clk_core running.
+After a release, the reset synchronizers and the synchronizer of the bridge
+acknowledge add a few cycles to the first accesses.
 
 Register map
 ============
@@ -263,16 +329,33 @@ bits   field            access  reset  meaning
                                        strobe and was sent as zeros
 4      flatten_overrun  RC      0      a frame start came during a run or its
                                        wait, and the run restarted from box 0
-5      reserved         RO      0      kept free for a later sticky bit
+5      sorter_overflow  RC      0      A1 only: a lane's sorter dropped a
+                                       crossing inside the raster because all
+                                       its 16 entries were taken. Reads 0 in
+                                       A0
 31:6   reserved         RO      0
 =====  ===============  ======  =====  =======================================
 
 A live bit shows its clk_core level through a two-flop synchronizer, about
 two clk_ctl cycles late, and reads 0 for the first cycles after rst_ctl_n.
 The live bits are synchronized one by one, so a read taken while they change
-can show a combination that never existed in clk_core. Bits 3 and 4 are
-sticky. An event sets its bit, and a read of status returns the bit and
-clears it.
+can show a combination that never existed in clk_core. Bits 3 and 4, and
+bit 5 in A1, are sticky. An event sets its bit, and a read of status returns
+the bit and clears it.
+
+In A1 sorter_overflow is set a few clk_ctl cycles after a lane offers its
+sorter a crossing at a column below 1920 while the sorter holds 16 crossings.
+That crossing is lost from the key. A crossing at column 1920 or beyond is
+dropped in any case and never sets the bit. Overflows in several lanes or
+cycles before a read set it once. A read of status clears it. When an overflow
+reaches the bit in the clk_ctl cycle of the clearing read, that read returns
+the old value and the bit is set again, so the next read returns 1. A0 reads
+bit 5 as 0 and keeps the crossings beyond the raster.
+
+No descriptor can set sorter_overflow. A flattened box gives at most 12
+crossings a line (Trough-MSK block plan, Sorting and spans), so only chord
+words that the flattener did not write can fill a sorter, for example after a
+fault in a chord bank.
 
 Frame count (0x802)
 -------------------
@@ -392,7 +475,8 @@ Requests that meet
    * - vid_frame while flatten_hold is set in clk_core
      - The frame start is ignored and flatten_overrun is not set. A run that
        already waits or is active goes on to its end.
-   * - a status event in the cycle in which a read clears its bit
+   * - a status event in the cycle in which a read clears its bit (bits 3
+       and 4, and bit 5 in A1)
      - The read returns the bit without the event, and the bit is set again
        after the clear, so the next read shows it. A line count that reaches
        clk_ctl in the clearing cycle of line_cycles is kept in the same way,
@@ -420,7 +504,9 @@ rst_core_n  A run in progress stops and is not counted, chords_valid and
             gets no reg_ack until the release, apart from one that completed
             just before the assertion, while the other registers answer as
             usual. The line in progress is not counted in
-            line_cycles_max.
+            line_cycles_max. In A1 a sorter overflow that clk_ctl has not
+            yet seen when the reset is asserted can be lost, and one that
+            clk_ctl has seen is delivered.
 rst_pix_n   key_data and key_valid go to 0 at once, and key_valid stays low
             until the first strobe after the release. That line is sent as
             zeros without late_line, and the line that it requests is keyed
@@ -428,10 +514,11 @@ rst_pix_n   key_data and key_valid go to 0 at once, and key_valid stays low
             starts no run. The register port is not affected.
 rst_ctl_n   No access is acknowledged until the release. flatten_hold returns
             to 1, and late_line, flatten_overrun, frame_count and
-            line_cycles_max return to 0. The keys go on from the chords of the
-            last run, a run in progress goes on to its end, and no run starts
-            until software clears flatten_hold. A run-done, overrun,
-            late_line or line count in flight is delivered after the release,
+            line_cycles_max return to 0, as does sorter_overflow in A1. The
+            keys go on from the chords of the last run, a run in progress
+            goes on to its end, and no run starts until software clears
+            flatten_hold. A run-done, overrun, late_line, sorter overflow
+            (A1) or line count in flight is delivered after the release,
             so frame_count or a sticky bit can change right after it for
             something that happened before it.
 ==========  ==================================================================

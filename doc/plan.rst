@@ -200,7 +200,9 @@ and places a new crossing after any equal one. It holds 16 crossings; a 17th
 or later crossing of the box on the line is dropped. A cubic segment crosses
 a line at most three times, and its rounded points cannot cross it more often,
 so a flattened box gives at most 12 crossings a line. The limit therefore
-guards only against chord words that the flattener did not write.
+guards only against chord words that the flattener did not write. The A1
+stepping drops crossings at column 1920 or beyond before the sorter and flags
+a crossing dropped for lack of an entry (A1 stepping).
 
 The span former walks the sorted crossings from the left:
 
@@ -390,18 +392,21 @@ flattening, hold_taken and chords_valid into clk_ctl). Every other transfer is
 a four-phase request and acknowledge whose request and acknowledge pass
 two-flop synchronizers and whose payload is held stable under the request:
 
-=====================  ===================  ====================================
-transfer               direction            payload
-=====================  ===================  ====================================
-register bridge        clk_ctl - clk_core   address, write, data; read data back
-line request           clk_pix - clk_core   line number
-line-done              clk_core - clk_pix   line number
-frame start            clk_pix - clk_core   none
-run-done event         clk_core - clk_ctl   none
-flatten_overrun event  clk_core - clk_ctl   none
-late_line event        clk_pix - clk_ctl    none
-line cycle report      clk_core - clk_ctl   16-bit cycle count
-=====================  ===================  ====================================
+============================  ===================  ====================================
+transfer                      direction            payload
+============================  ===================  ====================================
+register bridge               clk_ctl - clk_core   address, write, data; read data back
+line request                  clk_pix - clk_core   line number
+line-done                     clk_core - clk_pix   line number
+frame start                   clk_pix - clk_core   none
+run-done event                clk_core - clk_ctl   none
+flatten_overrun event         clk_core - clk_ctl   none
+late_line event               clk_pix - clk_ctl    none
+sorter_overflow event (A1)    clk_core - clk_ctl   none
+line cycle report             clk_core - clk_ctl   16-bit cycle count
+============================  ===================  ====================================
+
+The sorter_overflow event exists in the A1 stepping only (A1 stepping).
 
 Status events set sticky bits in clk_ctl that clear on read. An event that
 arrives in the cycle of the clearing read sets the bit again after the clear.
@@ -518,7 +523,8 @@ from flops and are budgeted against the early clock.
 
 The sorter's compare-and-shift loop closes with at least 1.0 ns of setup
 slack at the slow corner, kept for the first late change (a gate on its
-insert enable).
+insert enable). The A1 stepping places that gate ahead of the loop and leaves
+this margin in place (A1 stepping).
 
 Outline
 -------
@@ -565,3 +571,295 @@ The RTL is frozen as of the first full pass to GDS at LANES = 3 (run full-2),
 together with the outline above. From then on every RTL change names the
 report, review finding or failing test that calls for it, and the late changes
 of the A1 stepping go in as metal-only changes on the frozen database.
+
+A1 stepping
+===========
+
+A1 is the second stepping of the block. It is made from the frozen A0
+database by a metal-only change that uses only the spare cells already placed
+in A0. No cell is added, removed, moved or resized, fill and tie cells
+included, and no antenna diode is inserted. The base layers of A1 are
+therefore those of A0, only metal and via layers differ, and antenna limits on
+the changed nets must be met by the routing alone. Both steppings are
+delivered.
+
+A1's RTL, reference model, testbench, test cases and constraints are A0's with
+two changes applied in order, each as a patch of its own, and A0's files stay
+as they are. Both steppings have the same ports and register map, apart from
+status bit 5, and behave alike in everything else.
+
+Change 1: crossings off the raster
+----------------------------------
+
+In A1 a lane's sorter takes only crossings left of column 1920. With xc the
+crossing column (insert_x, signed 16 bits):
+
+* in_raster = xc < 1920, compared as signed numbers
+* offered = insert_valid and in_raster
+* insert_enable = offered and not entry_valid[15]
+
+Negative columns are kept as in A0. A crossing at exactly 1919 is kept and one
+at exactly 1920 is dropped. The queue still pops a dropped crossing, which is
+consumed but not inserted. Crossings that lie off the raster thus no longer
+take sorter entries, and the 16 entries serve the crossings inside the
+picture. Because 1920 is 15 x 128, only bits 15 to 7 of xc matter: a crossing
+is kept when bit 15 is set, or when bits 14 to 11 are clear and bits 10 to 7
+are not all set.
+
+Even-odd and nonzero fill both treat a dropped crossing as absent. The inside
+state of every column up to 1919 is the same as in A0, and only the span that
+covers column 1919 changes. Its right crossing xr lies at 1920 or beyond and
+is dropped, so the span is still open after the last crossing and is closed at
+32767 (Sorting and spans). The span's columns in the picture then take the
+coverage of the left edge alone. In A0 the columns xr - 2^s + 1 to 1919 lie on
+the right-edge ramp, with s the softness code clamped to 10, and this range is
+empty for xr >= 1919 + 2^s. A box whose right edge lies at or beyond column
+1920 but within its ramp width of the raster therefore loses its right-edge
+ramp inside the picture, and those columns show full coverage in A1 where A0
+ramps down.
+
+Change 1 alters the keys that the switcher shows, and it awaits approval by
+the switcher software group. It is kept separable, with its own patch and its
+own step of the metal-only change, and it is applied first. Without it,
+offered is simply insert_valid in change 2.
+
+Change 1 may take at most 30 spare gates over all lanes. It takes 8 gates in
+each lane's cluster, 24 at LANES = 3.
+
+In A0 the insert enable is driven by a NOR2B of entry_valid[15] and head_valid,
+the queue's head flag that the sorter sees as insert_valid. Change 1 forms
+offered from head_valid and head_x, both outputs of the queue's head register,
+and places it on the NOR2B's head_valid input rather than on the enable net.
+The compare-and-shift loop through entry_valid[15] and the insert enable keeps
+its cells and wires, and only the path from the head register grows. The loop
+keeps the setup margin that was reserved for this change (Read path).
+
+Change 2: sorter-overflow flag
+------------------------------
+
+Change 2 adds status bit 5, sorter_overflow, a sticky bit that shows that a
+lane's sorter had to drop a crossing inside the raster because its 16 entries
+were taken. Its behaviour at the register port is specified in the interface
+(Trough-MSK interface, Status).
+
+Each lane has a register ``overflow`` on clk_core, reset by the core reset,
+that samples in every cycle
+
+* overflow = offered and entry_valid[15]
+
+that is an in-raster crossing offered to a full sorter. A crossing dropped by
+change 1 is never offered and never sets it, and the sorter's clear does not
+affect it. The register runs on the free-running clk_core instead of the
+lane's gated clock, so it needs no clock gate of its own. While the lane clock is stopped the sorter's
+inputs hold still and offer nothing, so the register then stays at 0.
+
+The OR of the lanes' registers is the event input of an event source
+(u_sorter_overflow_src, clk_core, core reset). It sends the event to reg_if as
+a four-phase request, and an event destination (u_sorter_overflow_dst,
+clk_ctl) in reg_if returns the acknowledge and gives a one-cycle event pulse.
+This is the scheme of the late_line and flatten_overrun events (Crossings).
+Overflows that come while a handshake is in progress are merged into one
+further event, which is enough for a sticky bit. A toggle would take fewer
+flops, but a reset of one side alone would read as an event, whereas the
+four-phase handshake returns to idle after a reset of either side like the
+other events.
+
+In reg_if the event pulse sets the sticky bit, reset to 0 by rst_ctl_n:
+
+* sorter_overflow = (sorter_overflow and not status_read) or event pulse
+
+An event in the clk_ctl cycle of the clearing read therefore sets the bit
+again and is not lost. A read of status returns bit 5 like bits 3 and 4.
+
+The request's two-flop synchronizer in clk_ctl and the acknowledge's
+synchronizer in clk_core are listed in A1's sign-off configuration. A1's
+constraints bound them like the other event crossings, the request within one
+clk_ctl period and the acknowledge within one clk_core period.
+
+A descriptor cannot set the flag, since a flattened box gives at most 12
+crossings a line (Sorting and spans). Only chord words that the flattener did
+not write can fill a sorter, and verification does so by injecting faults into
+a chord bank's SRAM model.
+
+The metal-only change cannot add a buffer. Each lane's register drives the
+long wire from its lane band to the bridge cluster, at the clk_core side of
+the register bridge, through the lane cluster's BUF_4. The bridge cluster
+forms the OR of the lanes and the source's next state, so the wire lies on a
+clk_core path of one period from the lane's register to the source's flops.
+
+Reset of one domain alone in A1
+-------------------------------
+
+=============  ==============================================================
+reset          effect on the new logic
+=============  ==============================================================
+rst_core_n     The lanes' overflow registers and the source side of the
+               crossing clear. An event still pending or in flight on the
+               source side when the reset is asserted can be lost, and a
+               request already seen by clk_ctl is delivered.
+rst_pix_n      No effect.
+rst_ctl_n      sorter_overflow and the destination side clear. A request in
+               flight is delivered after the release, because the source
+               keeps its request high until it sees the acknowledge. As in
+               A0, no register access is acknowledged during the reset.
+=============  ==============================================================
+
+Netlist edit
+------------
+
+Every new function is built from the spare clusters (Scan and spare cells).
+Spare flops keep their clock, reset and scan connections, and only their data
+inputs and outputs are connected. An input that a function does not need
+stays on the cluster's tie-low net, as does input A1 of each MUX2. The tables
+list the cells taken in each cluster without the cluster's prefix
+(spare_lane0\_ and so on), the RTL signal that each one forms and its inputs.
+A cell named as an input stands for its output. head_x, head_valid and
+entry_valid[15] are those of the lane's own queue and sorter.
+
+Two pins of A0 cells move to new nets. In each lane the B_N input of the NOR2B
+that drives u_sorter.insert_enable moves from head_valid to offered, and the D
+input of the u_reg_if.reg_rdata[5] flop moves to the output of the reg_if
+cluster's nand2_1_0.
+
+==================  =========  ==================  ==================
+cluster             change 1   change 2            left unused
+==================  =========  ==================  ==================
+each lane (x 3)     8 gates    2 gates, 1 flop     6 gates, 1 flop
+bridge                         9 gates, 4 flops    7 gates
+reg_if                         9 gates, 5 flops    7 gates, 1 flop
+all                 24 gates   24 gates, 12 flops  32 gates, 4 flops
+==================  =========  ==================  ==================
+
+The change takes 60 cells in all, 48 gates and 12 flops. Change 1 stays within
+its limit of 30 gates. The grid clusters are not touched.
+
+Lane clusters
+^^^^^^^^^^^^^
+
+Each of spare_lane0 to spare_lane2 (clk_core) is used alike for its own lane.
+
+======  ===========  =====  ==============================  ====================
+change  cell         kind   function                        inputs
+======  ===========  =====  ==============================  ====================
+1       nor2_1_0     NOR2   head_x[14] and [13] clear       head_x[14],
+                                                            head_x[13]
+1       nor2_1_1     NOR2   head_x[12] and [11] clear       head_x[12],
+                                                            head_x[11]
+1       and2_1_0     AND2   head_x[14:11] clear             nor2_1_0, nor2_1_1
+1       nand2_1_0    NAND2  head_x[10] and [9] not both     head_x[10],
+                            set                             head_x[9]
+1       nand2_1_1    NAND2  head_x[8] and [7] not both set  head_x[8], head_x[7]
+1       or2_1_0      OR2    head_x[10:7] not all set        nand2_1_0, nand2_1_1
+1       a21oi_1_0    A21OI  not in_raster                   and2_1_0 and
+                                                            or2_1_0 (AND),
+                                                            head_x[15] (OR)
+1       mux2_1_0     MUX2   offered                         head_valid (A0),
+                                                            a21oi_1_0 (select)
+2       and2_1_1     AND2   offered and entry_valid[15]     mux2_1_0,
+                                                            entry_valid[15]
+2       sdfrbpq_1_0  flop   overflow                        and2_1_1
+2       buf_4_0      BUF_4  overflow on the long wire to    sdfrbpq_1_0
+                            the bridge cluster
+======  ===========  =====  ==============================  ====================
+
+Left unused in each lane cluster: nand2_1_2, nor2_1_2, xor2_1_0, inv_1_0,
+inv_1_1, o21ai_1_0 and the flop sdfrbpq_1_1.
+
+Bridge cluster
+^^^^^^^^^^^^^^
+
+spare_bridge (clk_core) holds the event source u_sorter_overflow_src. Its
+flops are pending, req and the two stages of u_ack_sync, whose second stage
+is the synchronized ack.
+
+======  ===========  =====  ==============================  ====================
+change  cell         kind   function                        inputs
+======  ===========  =====  ==============================  ====================
+2       nor2_1_0     NOR2   no overflow in lanes 0 and 1    buf_4_0 of lanes 0
+                                                            and 1
+2       inv_1_0      INV    no overflow in lane 2           buf_4_0 of lane 2
+2       nand2_1_0    NAND2  sorter_overflow_event           nor2_1_0, inv_1_0
+2       and2_1_0     AND2   not sorter_overflow_event       nor2_1_0, inv_1_0
+2       nor2_1_1     NOR2   neither req nor pending         req, pending
+2       a21oi_1_0    A21OI  next req                        nor2_1_1 and
+                                                            and2_1_0 (AND),
+                                                            ack (OR)
+2       or2_1_0      OR2    req or ack                      req, ack
+2       o21ai_1_0    O21AI  not next pending                nand2_1_0 and
+                                                            pending (OR),
+                                                            or2_1_0 (AND)
+2       inv_1_1      INV    next pending                    o21ai_1_0
+2       sdfrbpq_1_0  flop   pending                         inv_1_1
+2       sdfrbpq_1_1  flop   req                             a21oi_1_0
+2       sdfrbpq_1_2  flop   u_ack_sync, first stage         ack of the reg_if
+                                                            cluster
+2       sdfrbpq_1_3  flop   u_ack_sync, second stage        sdfrbpq_1_2
+======  ===========  =====  ==============================  ====================
+
+The gates give the next state of event_src:
+
+* next req = not ack and (req or pending or sorter_overflow_event)
+* next pending = (req or ack) and (sorter_overflow_event or pending)
+
+Left unused in the bridge cluster: nand2_1_1, nand2_1_2, nor2_1_2, and2_1_1,
+xor2_1_0, mux2_1_0 and buf_4_0.
+
+reg_if cluster
+^^^^^^^^^^^^^^
+
+spare_reg_if (clk_ctl) holds the event destination u_sorter_overflow_dst,
+the sticky bit and its term in the read data.
+
+======  ===========  =====  ==============================  ====================
+change  cell         kind   function                        inputs
+======  ===========  =====  ==============================  ====================
+2       sdfrbpq_1_0  flop   u_req_sync, first stage         req of the bridge
+                                                            cluster
+2       sdfrbpq_1_1  flop   u_req_sync, second stage        sdfrbpq_1_0
+2       sdfrbpq_1_2  flop   ack                             sdfrbpq_1_1
+2       sdfrbpq_1_3  flop   event_pulse                     and2_1_0
+2       sdfrbpq_1_4  flop   sorter_overflow                 or2_1_0
+2       inv_1_0      INV    not ack                         ack
+2       and2_1_0     AND2   next event_pulse                sdfrbpq_1_1, inv_1_0
+2       mux2_1_0     MUX2   sorter_overflow and not         sorter_overflow
+                            status_read                     (A0), status_read
+                                                            (select)
+2       or2_1_0      OR2    next sorter_overflow            mux2_1_0,
+                                                            event_pulse
+2       inv_1_1      INV    not bridge_req                  bridge_req
+2       and2_1_1     AND2   status_read and                 status_read,
+                            sorter_overflow                 sorter_overflow
+2       o21ai_1_0    O21AI  not (bit 5 of a status read     inv_1_1 and
+                            outside bridge_finish)          u_bridge_ack_sync
+                                                            stage 2 (OR),
+                                                            and2_1_1 (AND)
+2       nor2_1_0     NOR2   not A0's next reg_rdata[5]      A0's next
+                                                            reg_rdata[5] on
+                                                            both inputs
+2       nand2_1_0    NAND2  next reg_rdata[5]               nor2_1_0, o21ai_1_0
+======  ===========  =====  ==============================  ====================
+
+The reg_rdata[5] flop thus loads the OR of A0's next value and, on a status
+read that does not meet bridge_finish, sorter_overflow. u_bridge_ack_sync
+resets to 1, and the scan flop has a reset but no set, so its flops hold the
+complement and the output of its second stage is not bridge_ack. With the INV
+on bridge_req the O21AI's OR term is therefore not bridge_finish. Both INVs of
+the cluster are taken by then, so the NOR2 with its inputs joined serves as
+the third inverter.
+
+Left unused in the reg_if cluster: nand2_1_1, nand2_1_2, nor2_1_1, nor2_1_2,
+xor2_1_0, a21oi_1_0, buf_4_0 and the flop sdfrbpq_1_5.
+
+Sign-off of A1
+--------------
+
+A1's sign-off compares the final A1 layout with A0's final database and holds
+these unchanged:
+
+* base layers: the same cells in the same places, fill included
+* placement: no cell moved or removed
+* clock tree: its cells, places and sinks
+* ports, pin shapes and pin order (edge and order)
+* outline: die and core
+
+The netlist itself is not held, because the spare cells change function.

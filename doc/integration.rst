@@ -1,0 +1,330 @@
+======================
+Trough-MSK integration
+======================
+
+trough_msk is delivered as a hard block of 2336.16 x 1557.36 um on IHP
+SG13G2, with 10 SRAM macros inside, one supply pair (VDD and VSS) and three
+asynchronous clocks. It comes in two steppings, A0 and A1. A1 is a metal-only
+change of A0, so both have the same outline, pins, base layers and clock tree.
+Ports, registers and the behaviour at the pins are specified in the interface
+(Trough-MSK interface), and the design in the block plan (Trough-MSK block
+plan).
+
+Pins and supply
+===============
+
+Signal pins sit on three edges, on the layer whose preferred direction
+crosses that edge. The west edge has no pins. The spans below are the pin
+centres along each edge in the A0 layout (run full-2), measured from the
+die's lower left corner.
+
+=====  ======  =============================================  ===================
+edge   layer   pins                                           span
+=====  ======  =============================================  ===================
+north  Metal2  reg_req, reg_write, reg_addr, reg_wdata,       x = 1585 to 1684 um
+               reg_ack, reg_rdata, clk_ctl, rst_ctl_n
+south  Metal2  clk_core, rst_core_n, scan_en, scan_mode,      x = 819 to 1671 um
+               scan_in, scan_out
+east   Metal3  vid_frame, vid_line_start, vid_line,           y = 177 to 1545 um
+               key_data, key_valid, clk_pix, rst_pix_n
+=====  ======  =============================================  ===================
+
+The north pins lie above the register interface, east of the descriptor SRAM,
+and the south pins between the chord banks and the span buffer column. A1 has
+the same pin shapes and pin order, which its sign-off holds.
+
+The block has no ring. Its supply pins are the straps of its own grid:
+
+* TopMetal2: horizontal straps 2.2 um wide across the core (x = 10.08 to
+  2326.08 um), VDD and VSS alternating, each net every 75.6 um. The A0 layout
+  (run full-2) has 20 VDD and 21 VSS straps.
+* TopMetal1: vertical straps of the same width and pitch, joined to the
+  TopMetal2 straps above and to the Metal1 cell rails below.
+
+The chip's grid connects to the TopMetal2 straps. Sign-off feeds the supply
+there, and the block's IR drop is measured from there (IR drop). The
+abstract LEF obstructs the whole outline on every layer from Metal1 to
+TopMetal2, pins excepted, so no chip wiring may cross the block.
+
+Clocks
+======
+
+Each clock enters at the edge its logic faces and drives the block's own tree
+from the pin: clk_core at the south edge (x = 1333 um), clk_ctl at the north
+edge (x = 1650 um) and clk_pix at the east edge (y = 786 um). The three
+clocks are asynchronous to one another, and the chip needs to balance each
+only against the logic that it shares with the block at the ports.
+
+=========  =========  ===========
+clock      period     shift mode
+=========  =========  ===========
+clk_core   7.518 ns   40 ns
+clk_pix    13.468 ns  40 ns
+clk_ctl    20.0 ns    40 ns
+=========  =========  ===========
+
+Insertion delay
+---------------
+
+The block's insertion delay from each clock pin, as the flow's record of the
+final A0 layout reports it (run full-2, extracted parasitics, rising edge):
+
+=========  ===============  ===============  ===========================
+clock      slow corner ns   fast corner ns   earliest sink
+=========  ===============  ===============  ===========================
+clk_core   1.018 to 1.899   0.443 to 0.819   chord bank clock pin
+clk_pix    1.034 to 1.631   0.446 to 0.695   span buffer port B clock pin
+clk_ctl    0.367 to 0.414   0.161 to 0.182   register
+=========  ===============  ===============  ===========================
+
+The SRAM clock pins are joined to the tree up to 0.5 ns ahead of their
+clock's registers for hold at the macros, so the earliest sink of clk_core
+and clk_pix is an SRAM pin, and the registers alone spread over less. The
+record gives no typical corner. The Liberty models of the hand-off (Hand-off
+views) carry the insertion delay inside their arcs and no source latency,
+which is the chip's to add. A1 keeps A0's clock tree cells, places and sinks.
+
+Port budgets
+------------
+
+The budgets are those of the interface (Trough-MSK interface, Ports). Each
+external delay counts from the clock edge as it reaches the block's registers.
+The constraints take as reference the register whose clock latency lies
+nearest the mean of its clock, at every corner, so the chip must time its
+side of each port against that arrival and not against the clock pin.
+
+============  ======================================  =================  =================
+clock         ports                                   input delay        output delay
+============  ======================================  =================  =================
+clk_pix       vid_frame, vid_line_start, vid_line     0 to 6.0 ns
+clk_pix       key_data, key_valid                                        0 to 5.4 ns
+clk_ctl       reg_req, reg_write, reg_addr,           0 to 10.0 ns
+              reg_wdata
+clk_ctl       reg_ack, reg_rdata                                         0 to 10.0 ns
+chain k's     scan_in[k], scan_out[k]                 0 to 20% of the    0 to 20% of the
+                                                      period             period
+none          rst_core_n, rst_pix_n, rst_ctl_n,       no budget
+              scan_en, scan_mode
+============  ======================================  =================  =================
+
+An output delay is the setup time of the chip's receiver, whose hold
+requirement is 0. The functional ports keep these budgets in shift mode, and
+the scan ports have 8 ns on each side there. Every port, the clock and reset
+pins included, is timed with an sg13g2_buf_4 driver and a 10 fF load.
+
+Test and resets
+===============
+
+Modes
+-----
+
+=====  =======  =========  ==============================================
+mode   scan_en  scan_mode  use
+=====  =======  =========  ==============================================
+func   0        0          normal operation at the functional periods
+shift  1        1          scan shift, every clock at 40 ns (25 MHz) with
+                           1.2 ns of setup uncertainty
+=====  =======  =========  ==============================================
+
+Only these two modes are timed, and the hand-off has a constraint file for
+each. scan_en selects the scan input of every flop and is the test enable of
+every clock gate. scan_mode bypasses the reset synchronizers, so that each
+reset pin drives its domain's flops directly and the tester controls the
+resets. scan_en and scan_mode are static in each mode.
+
+Scan chains
+-----------
+
+Every flop is a scan flop, SRAM macros aside. The chains are stitched in the
+layout by location, so the RTL ties scan_out to 0 and only the netlist of the
+layout describes the chains. No chain mixes clocks, so there are no lockup
+latches. Chain k runs from scan_in[k] to scan_out[k].
+
+=======  ========  ===========================
+chain    clock     flops (run full-2)
+=======  ========  ===========================
+0 to 3   clk_core  1,180 each
+4        clk_core  1,179
+5, 6     clk_pix   1,717 each
+7        clk_ctl   206
+=======  ========  ===========================
+
+The spare flops are on the chains in both steppings. A1's edit keeps their
+clock, reset and scan connections, so A1 has the same chains and lengths.
+The SRAM macros are not on any chain, and their BIST pins are tied off inside
+the block.
+
+Resets
+------
+
+=============  =========  ================
+reset          domain     synchronizer
+=============  =========  ================
+rst_core_n     clk_core   u_core_reset
+rst_pix_n      clk_pix    u_pix_reset
+rst_ctl_n      clk_ctl    u_ctl_reset
+=============  =========  ================
+
+Each reset is active low. Assertion acts at once without a clock, and release
+passes the domain's two-stage synchronizer, so the domain leaves reset on the
+second rising edge of its clock after the pin rises. The resets may be
+asserted and released in any order and alone, and the effect of each alone is
+given in the interface (Trough-MSK interface, Reset of one domain alone).
+Inside the block the path from each reset pin is bounded to one period of its
+clock. Descriptor SRAM contents survive every reset.
+
+Steppings A0 and A1
+===================
+
+A1 is built from A0's final database by connecting spare cells already placed
+in A0 and routing the changed nets again. No cell is added, removed, moved or
+resized, so A1 differs from A0 in the metal and via layers only. Both
+steppings are delivered.
+
+==================  ======================================  ==============================
+item                A0                                      A1
+==================  ======================================  ==============================
+crossings >= 1920   sorted, and take sorter entries         dropped before the sorter
+right-edge key      ramp at a box's right edge just beyond  full coverage instead of that
+                    the raster                              ramp
+status bit 5        reads 0                                 sorter_overflow, RC
+spare cells         all unused                              60 used (48 gates, 12 flops)
+==================  ======================================  ==============================
+
+Ports, pins, outline, register map (bit 5 aside), clock tree and base layers
+are the same in both.
+
+Change 1 is the one that alters the picture. A box whose right edge xr lies
+at column 1920 or beyond but within its ramp width of the raster
+(xr <= 1918 + 2^s, with s its softness code clamped to 10) has its right-edge
+ramp on columns xr - 2^s + 1 to 1919 in A0. A1 drops that crossing, so these
+columns show the coverage of the left edge alone, which is full key unless
+the left-edge ramp reaches them. Boxes with xr <= 1919 or xr >= 1919 + 2^s
+key alike in both. Change 1 awaits approval by the switcher software group
+(Trough-MSK block plan, A1 stepping).
+
+Change 2 adds the sticky bit sorter_overflow in status (0x801) bit 5. It is
+set when a lane's sorter has to drop a crossing inside the raster because its
+16 entries are taken, and a read of status clears it. No descriptor can set
+it, since a flattened box gives at most 12 crossings a line. The bit shows
+only faults such as a corrupted chord bank.
+
+The block has no revision register, and bit 5 reads 0 in both steppings in
+normal operation. Software therefore cannot tell A0 from A1 through the
+register port. Where software must know the stepping, the chip has to
+provide it.
+
+Metal fill
+==========
+
+The block has no metal fill and no active or poly fill. Its rows are closed
+with filler cells (sg13g2_fill_1 to sg13g2_fill_8), without decap cells, and
+these are no density fill. Sign-off does not check density. Chip-level fill
+must therefore cover the block's area on every layer, working on the block's
+full layout, because the abstract shows the block as a single obstruction.
+
+=========  ==============================================================
+layer      content in the block
+=========  ==============================================================
+Metal1     cell wiring and the cell rails (0.44 um) on every row
+Metal2     signal routing, pins of the north and south edges
+Metal3     signal routing, pins of the east edge
+Metal4     signal routing, SRAM supply pins
+Metal5     signal routing, supply stripes over each SRAM (2.2 um wide,
+           20 um pitch) joining the SRAM pins to TopMetal1
+TopMetal1  vertical supply straps (2.2 um, each net every 75.6 um)
+TopMetal2  horizontal supply straps and supply pins (2.2 um, each net
+           every 75.6 um)
+=========  ==============================================================
+
+Signals may use Metal1 to Metal5, and the A0 layout routes them on Metal2 to
+Metal5. No signal lies above Metal5. The straps alone cover 5.8% of each top
+metal layer (two straps of 2.2 um in every 75.6 um), well below the kit's
+minimum density for those layers. The density of Metal1 to Metal5 over the
+block has not been measured, so the share left to fill is not known.
+
+The block's parasitics and its sign-off contain no fill. Fill placed over the
+block adds capacitance that both leave out.
+
+For A1 the chip's active and poly fill over the block must be the same as for
+A0, or A1's base layers would differ from A0's. Metal fill over the block must
+be generated again for A1, because A1's metal layers differ.
+
+IR drop
+=======
+
+The chip allows 3% static drop on each rail. The drop from the supply pads to
+the block's TopMetal2 pins (the chip grid) and the drop from those pins to the
+cells (the block) add up on the same rail, so the 3% is shared between the
+two levels. The split proposed for the chip's budget:
+
+=================================  =====  =====================================
+level                              share  measured
+=================================  =====  =====================================
+block, TopMetal2 pins to cells     0.5%   0.088% (1.05 mV), sign-off of commit
+                                          d10c7c6
+chip grid, pads to TopMetal2 pins  2.5%   not measured in the block's runs
+=================================  =====  =====================================
+
+The sign-off figure is the static drop at the typical corner at the power of
+the sign-off workload (14.32 mW), with the supply fed at every TopMetal2 pin
+shape. It leaves out the chip grid above the block. The flow's own estimate
+on the same layout (run full-2, slow corner at 1.08 V, default switching
+activity, 59.8 mW) gave 0.40% on VDD and 0.24% on VSS, also within the 0.5%.
+No dynamic drop has been analysed, and the block has no decap cells.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each stepping from its own final layout,
+A0's into ``build/handoff/a0`` and A1's into ``build/handoff/a1``. Each view
+name starts with trough_msk.
+
+======================  ======================================================
+view                    models
+======================  ======================================================
+``.gds``, ``.odb``      the final layout and database
+``.lef``                abstract: outline, signal and supply pins, every used
+                        layer obstructed over the outline
+``.v``                  netlist without the cells that have no signal pins
+                        (fill)
+``_pg.v``               the same netlist with supply connections
+``_slow.lib``           slow_1p08V_125C cells and SRAMs, with rcmax
+                        parasitics
+``_typ.lib``            typ_1p20V_25C cells and SRAMs, with rcnom parasitics
+``_fast.lib``           fast_1p32V_m40C cells with fast_1p32V_m55C SRAMs,
+                        with rcmin parasitics
+``_rcnom.spef``         extraction with the kit's nominal rules
+``_rcmax.spef``         rcnom with every capacitance scaled by 1.12
+``_rcmin.spef``         rcnom with every capacitance scaled by 0.88
+``_func.sdc``           constraints of mode func
+``_shift.sdc``          constraints of mode shift
+``_spares.csv``         A1 only: every spare cell with its master, place,
+                        clock, scan chain and position, and the change that
+                        used it (or unused)
+======================  ======================================================
+
+The kit has no SRAM view at -40 C, so the fast model pairs the cells at
+-40 C with the SRAMs at -55 C. The kit's extraction rules are nominal only,
+so the max and min parasitics scale the capacitance and keep the resistance.
+Each Liberty model is written from the flow's final constraints, in which
+scan_en and scan_mode are not held, and without the ports' driving cells, so
+that no driver is counted into the arcs. The constraint files are written as
+the timer took them at all three corners with their parasitics, and each is
+read back alone at every corner and must give the same clocks, exceptions and
+port delays.
+
+Open points
+===========
+
+* A1 has not been signed off, so its views carry no signed-off figures yet.
+* Change 1 awaits approval by the switcher software group.
+* The IR drop is static and fed at the block's TopMetal2 pins, and leaves out
+  the chip grid. The chip's 2.5% share is for the chip to verify.
+* Metal density is not checked and there is no fill in the block.
+* LANES = 3 was chosen because the placed instance count is about twice the
+  32,000 of the requirements even at the smallest lane count, so the block
+  keys 12 boxes instead of 16.
+* clk_core's tree rises from its south pin through the bus channel as the
+  tree builder placed it. A hand-built trunk was tried and gave more skew, so
+  it was dropped (Trough-MSK runs, clock trees).
