@@ -40,9 +40,10 @@ grt: $(GRT_DIR)/$(DESIGN).odb $(GRT_DIR)/report.txt
 route: $(ROUTE_DIR)/$(DESIGN).odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/report.txt
 gds: $(FINAL_DIR)/$(DESIGN).gds place cts grt final views check_final
-ci: gpl check_test
+ci: gpl check_test a1_src
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_a1
 	LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
 	signoff run signoff/$(DESIGN).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
@@ -72,10 +73,14 @@ checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
 	WORK=$(CHECKS_DIR)/targets_self scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
-# the whole sign-off of the level from a clean checkout, then the own checks
-signoff: gds
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN)
-	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test
+# The whole sign-off of A0 and then of A1, one at a time, from a clean checkout, then the own
+# checks of both. SIGNOFF_FLAGS takes --release and --record.
+SIGNOFF_FLAGS ?=
+
+signoff: gds a1_views
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN)_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_a1
+	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test checks_a1
 
 # content stamps
 # a stamp is rewritten only when the hash of its stage's inputs and settings changes, so a
@@ -225,22 +230,6 @@ $(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
 	cp $(RESULTS)/6_final.gds $@
 	cp $(LOGS)/6_1_merge.log $(FINAL_DIR)/
 
-# hand-off views: abstract LEF, a timing model for each corner, and the extracted SPEF
-# each model is written in a session of its own, since with both corners loaded the fast one
-# takes the slow clock-to-output. The ports' driving cells come out of the constraints first,
-# or the models would count them into every arc.
-handoff: $(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
-
-$(FINAL_DIR)/$(DESIGN).lef $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib &: $(FINAL_DIR)/$(DESIGN).def
-	cp $(FINAL_DIR)/$(DESIGN).odb $(RESULTS)/6_final.odb
-	cp $(FINAL_DIR)/$(DESIGN).spef $(RESULTS)/6_final.spef
-	sed '/^set_driving_cell /d' $(FINAL_DIR)/$(DESIGN).sdc > $(RESULTS)/6_final.sdc
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/$(DESIGN)_fast.lib $(FINAL_DIR)/
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN).lef $(FINAL_DIR)/
-	cp $(LOGS)/generate_abstract.log $(FINAL_DIR)/
-
 # views at the paths that sign-off reads
 views: $(SIGNOFF_DIR)/synth.v $(SIGNOFF_DIR)/final.def $(SIGNOFF_DIR)/final.gds
 
@@ -316,3 +305,7 @@ clean:
 
 FORCE:
 
+include eco/a1.mk
+
+# hand-off views of both revisions
+include flow/handoff.mk

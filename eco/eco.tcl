@@ -1,0 +1,83 @@
+# A1 stepping: spare-cell edits and incremental routing on A0's final database
+# environment: START_ODB, OUT_DIR, STEPS (change1, change2 or both), SDC_FILE, LIB_FILES, PLATFORM_DIR
+
+set eco_dir [file dirname [info script]]
+source $eco_dir/eco_util.tcl
+set out $::env(OUT_DIR)
+file mkdir $out
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(START_ODB)
+set block [ord::get_db_block]
+set start_cells [llength [$block getInsts]]
+
+# routing set-up of the A0 flow
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_DIR)/flow/fastroute.tcl
+source $::env(PROJECT_DIR)/flow/global_route_layers.tcl
+
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+write_sdc $out/trough_msk.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+global_route -start_incremental
+
+# the changes, in order; change 1 alone is written out for its own gate count
+foreach step $::env(STEPS) {
+  switch $step {
+    change1 { source $eco_dir/drop_off_raster.tcl }
+    change2 { source $eco_dir/sorter_overflow.tcl }
+    default { utl::error ECO 30 "unknown step $step" }
+  }
+  write_def $out/after_$step.def
+}
+
+if { [llength [$block getInsts]] != $start_cells } {
+  utl::error ECO 31 "the edits changed the cell count from $start_cells to [llength [$block getInsts]]"
+}
+
+# the list of used cells and their connections
+set used [open $out/used_cells.txt w]
+dict for { name change } $::used_cells {
+  puts $used "$name $change"
+  log_cell [find_inst $name]
+}
+close $used
+
+# only the touched nets lose their wires
+set touched_names {}
+foreach net $::touched_nets {
+  lappend touched_names [$net getName]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+set names [open $out/touched_nets.txt w]
+puts $names [join [lsort $touched_names] \n]
+close $names
+utl::info ECO 32 "[llength $touched_names] nets to route again"
+
+if { [info exists ::env(EDIT_ONLY)] && $::env(EDIT_ONLY) } {
+  exit
+}
+
+global_route -end_incremental
+
+# antenna cures by metal bridges alone, so that no diode or repeater is added
+detailed_route -bridge_antennas -first_nets $touched_names \
+  -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $out/route_drc.rpt -verbose 1
+
+set antennas [check_antennas -report_file $out/antennas.rpt]
+utl::info ECO 33 "antenna violations after routing: $antennas"
+
+if { [llength [$block getInsts]] != $start_cells } {
+  utl::error ECO 34 "routing changed the cell count from $start_cells to [llength [$block getInsts]]"
+}
+
+write_db $out/trough_msk.odb
+write_def $out/trough_msk.def
