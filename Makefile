@@ -305,7 +305,6 @@ clean:
 
 FORCE:
 
-include eco/a1.mk
-
-# hand-off views of both revisions
+# hand-off views of both revisions, and the A1 stepping
 include flow/handoff.mk
+include eco/a1.mk

@@ -112,19 +112,20 @@ $(A1_FINAL)/report.txt: $(A1_FINAL)/$(DESIGN).def flow/report.tcl
 	grep -v '^\[' $@.log | sed -n '/^== run record/,$$p' > $@
 	cat $@
 
-# endpoints that the changes touch, one corner a session, before (A0) and after (A1)
+# endpoints that the changes touch, before (A0) and after (A1), one corner a session, with the
+# hand-off extraction at the corner's RC (max RC with the slow cells, min RC with the fast)
 define endpoints
-$(A1_DIR)/endpoints_$(1)_$(2).txt: $(3)/$(DESIGN).def eco/endpoints.tcl
+$(A1_DIR)/endpoints_$(1)_$(2).txt: $(3)/$(DESIGN).def $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(5).spef eco/endpoints.tcl
 	mkdir -p $$(@D)
-	ODB_FILE=$(3)/$(DESIGN).odb SPEF_FILE=$(3)/$(DESIGN).spef SDC_FILE=$(4)/func.sdc CORNER=$(2) \
-	LIB_FILES="$(5)" $$(PNR_CMD) eco/endpoints.tcl > $$@.log 2>&1
+	ODB_FILE=$(3)/$(DESIGN).odb SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(DESIGN)_$(5).spef SDC_FILE=$(4)/func.sdc \
+	CORNER=$(2) LIB_FILES="$(6)" $$(PNR_CMD) eco/endpoints.tcl > $$@.log 2>&1
 	grep -v '^\[\|^read \|^generated-by\|^wrote ' $$@.log > $$@
 endef
 
-$(eval $(call endpoints,a0,slow,$(FINAL_DIR),constraints,$(SLOW_LIB_FILES)))
-$(eval $(call endpoints,a0,fast,$(FINAL_DIR),constraints,$(FAST_LIB_FILES)))
-$(eval $(call endpoints,a1,slow,$(A1_FINAL),$(A1_SRC)/constraints,$(SLOW_LIB_FILES)))
-$(eval $(call endpoints,a1,fast,$(A1_FINAL),$(A1_SRC)/constraints,$(FAST_LIB_FILES)))
+$(eval $(call endpoints,a0,slow,$(FINAL_DIR),constraints,rcmax,$(SLOW_LIB_FILES)))
+$(eval $(call endpoints,a0,fast,$(FINAL_DIR),constraints,rcmin,$(FAST_LIB_FILES)))
+$(eval $(call endpoints,a1,slow,$(A1_FINAL),$(A1_SRC)/constraints,rcmax,$(SLOW_LIB_FILES)))
+$(eval $(call endpoints,a1,fast,$(A1_FINAL),$(A1_SRC)/constraints,rcmin,$(FAST_LIB_FILES)))
 
 a1_report: $(A1_FINAL)/report.txt $(foreach stepping,a0 a1,$(foreach corner,slow fast,$(A1_DIR)/endpoints_$(stepping)_$(corner).txt))
 	paste $(A1_DIR)/endpoints_a0_slow.txt $(A1_DIR)/endpoints_a1_slow.txt

@@ -24,3 +24,4 @@ full-3,2026-12-21,6186367,place,3,60456,55.9,0.984,1.827,3.708,0.000,-0.280,,,10
 full-3,2026-12-21,6186367,cts,3,64531,57.4,0.846,0.141,3.449,0.000,0.100,,,1122874,placement_repair.rst
 full-3,2026-12-21,6186367,grt,3,64848,57.5,0.970,1.073,3.562,0.000,0.102,7,,1125198,placement_repair.rst
 full-3,2026-12-21,6186367,final,3,64860,57.5,0.949,0.782,3.729,0.000,0.094,7,0,1125264,placement_repair.rst
+signoff-3,2026-12-21,eda6610,signoff,3,63878,57.0,0.935,,,0.000,0.069,0,0,1106080,signoff_outline.rst
