@@ -7,15 +7,28 @@ first review raised R1 to R13 and the second S1 to S4. The fixes are carried
 by the block plan and by the interface (Trough-MSK interface), except those
 of R4 and R10, which belong to the layout and are recorded here.
 
+The open points of the first pass to GDS were reviewed next (P1 to P4). The
+metal-only change that R4 prepared has since been made as the A1 stepping
+(Trough-MSK block plan, A1 stepping). Its plan was reviewed a third time, from
+the requirements, the block plan and the interface alone (F1 to F13). The
+cases that were worked through while A1 was planned are listed with that
+review (T1 to T5).
+
 Serious findings would have given a wrong key, a lost or false status event,
 or a block that cannot be built or changed as planned. Minor findings are
-wrong margins or reasons that change no function.
+wrong margins or reasons that change no function. The review of the first
+pass and the third review use a finer scale: high for a wrong function or a
+sign-off failure, medium for a gap in the specification or its verification,
+and low for wording or a missing figure.
 
 Testbench runs are named by their +test argument in the block testbench
-(trough_msk_tb). Every run named below exists and passes on the RTL and, in
-the sign-off command's gate simulation, on the synthesized and routed
+(trough_msk_tb). Every run named in the first two reviews exists and passes
+on the RTL and, in the sign-off command's gate simulation, on the synthesized
+and routed netlists. With the access timing of P1 the bench passes on the
+RTL. The runs named for A1 are those of A1's testbench, which is A0's with
+A1's patches applied. They pass on A1's RTL and, in the gate simulation of
+A1's sign-off run in a scratch build, on A1's synthesized and routed
 netlists. Layout and sign-off runs name their run record or sign-off check.
-The metal-only change of R4 has not been made yet.
 
 First review
 ============
@@ -65,9 +78,11 @@ First review
        flops at the core side of the register bridge. The status decode and
        read strobe nets are kept by name.
      - The spare clusters of the block plan (Scan and spare cells), held in
-       every layout by the layout check. The metal-only change run, which
-       must use only placed spares and pass the sign-off check that the base
-       layers are frozen, is still to come.
+       every layout by the layout check. The A1 change uses only placed
+       spares. In A1's sign-off run in a scratch build the frozen check found
+       0 changes in base_layers, placement, clock_tree, ports, pins,
+       pin_order and outline, and cells_added, cells_removed, cells_resized
+       and cells_moved were 0 (Run record "A1 metal-only change").
    * - R5
      - Toggle crossings read a reset of one side as an event, so a status
        read after a one-domain reset showed an event that never happened.
@@ -198,5 +213,292 @@ Second review
 
 The run status_events covers the sticky status bits and their clearing
 reads, including events that land in the cycle of the clearing read, which
-back-to-back reads reach statistically rather than by construction. It
-answers no single finding.
+back-to-back reads reach statistically rather than by construction. In A0
+it answers no single finding.
+
+Review of the first pass
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - Two mutants of reg_bridge_core survived the first sign-off. Mutant 24
+       alters when the core side clears its acknowledge, and mutant 103
+       inverts the start condition under which the core side takes the
+       access payload. Within the protocol 24 changes only when reg_ack
+       comes, which the bench did not time, and 103 changes nothing that the
+       ports show.
+     - medium
+     - The interface states the access latency (Trough-MSK interface,
+       Register port, Access latency), and the bench times every access
+       against it and requires reg_ack to fall after one cycle. This catches
+       24. Mutant 103 stays. The payload changes only when a new access is
+       launched, which the protocol allows only after the previous access
+       has finished in clk_core, so the payload registers hold the same
+       values whichever cycles load them. Catching it needs clk_core stopped
+       across an rst_ctl_n pulse while a write is pending, which no case
+       does.
+     - reg_port and every run with register accesses. 24 is caught and 103
+       survives in the mutant run of A1's sign-off in a scratch build,
+       whose reg_bridge_core is A0's.
+   * - P2
+     - At detailed placement, before any timing repair, clk_core read
+       -1.184 ns with ideal clocks (run full-2), beyond the -0.38 ns (5% of
+       the period) that the placed design should reach. Repair after the
+       clock tree closes it.
+     - medium
+     - Setup repair at placement (run full-3) met the target, but its
+       buffers changed the trees that followed. Two SRAM clock pins were
+       left at 1.32 ns of slew and clk_pix port skew rose to 0.93 ns, both
+       sign-off failures, so the repair was taken out again. The point stays
+       open in the README.
+     - Run record "Setup repair at placement".
+   * - P3
+     - The block has no metal fill and no active or poly fill, and sign-off
+       does not check density. A layer below the kit's minimum density over
+       the block would be found only at chip level.
+     - medium
+     - The integration notes (Trough-MSK integration, Metal fill) state that
+       chip-level fill must cover the block, and say what each layer holds
+       inside it, with signals on Metal1 to Metal5 and only supply straps
+       above. Active and poly fill over the block must stay as for A0, so
+       that A1's base layers do not change. The point stays open in the
+       README.
+     - None. Density over the block has not been measured.
+   * - P4
+     - Three mutants could not be reached from the ports in A0: the span
+       former's close of an open span (104) and the renderer's span-walk
+       terms for a seventh and an eighth span (98 and 108). A flattened box
+       gives at most 12 crossings a line, and always an even number.
+     - medium
+     - A1 makes them reachable. Change 1 drops a right crossing at column
+       1920 or beyond and leaves its span open, and fault words in the chord
+       banks can fill all 16 entries of a sorter. 104 is caught. 98 and 108
+       still survive. Each acts on the seventh or eighth span of one box
+       (box 10 for 98, box 3 for 108), and the fault runs do not reach them.
+     - right_edge and the fault runs (status_events, reset_core and
+       reset_ctl), in the mutant run of A1's sign-off in a scratch build.
+
+Third review: A1 stepping
+=========================
+
+Cases worked while planning
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - No descriptor can set the sorter-overflow flag, since a flattened box
+       gives at most 12 crossings a line, so no run could show that the flag
+       works.
+     - medium
+     - Faults are injected through the chord bank model, which stores the
+       fault words of a case in place of the flattener's chord words. A1's
+       sign-off configuration uses this model instead of the kit's.
+     - status_events, reset_core and reset_ctl set the flag this way. Every
+       other run ends with a status read that finds bit 5 clear.
+   * - T2
+     - Change 1 alters the keys. A box whose right edge lies at or beyond
+       column 1920 but within its ramp width of the raster loses its
+       right-edge ramp, and those columns show full key where A0 ramps down.
+     - medium
+     - Stated as A1 behaviour in the plan and the interface, and built into
+       A1's reference model.
+     - right_edge, with crossings at exactly 1919 and 1920.
+   * - T3
+     - A crossing that change 1 drops is not an overflow. Had it reached the
+       overflow term, a line with 16 crossings in the raster and more beyond
+       column 1920 would set the flag although no crossing in the picture
+       was lost.
+     - high
+     - The overflow term takes offered, which leaves out the dropped
+       crossings, so only a crossing left of column 1920 that finds the
+       sorter full sets the flag.
+     - status_events, line 25: 16 crossings in the raster and more beyond
+       column 1920 leave the flag clear.
+   * - T4
+     - The new crossing could lose or invent an event when a set meets the
+       clearing read, when rst_core_n is asserted alone while a set is
+       crossing, when rst_ctl_n is asserted alone, or when an access comes
+       in the first cycle after either reset.
+     - high
+     - A four-phase handshake like that of the other status events, which
+       returns to idle after a reset of either side. Its synchronizers are
+       listed in A1's sign-off configuration, and A1's constraints bound the
+       request to one clk_ctl period and the acknowledge to one clk_core
+       period.
+     - status_events, reset_core and reset_ctl.
+   * - T5
+     - A metal-only change cannot add a buffer or resize a cell, so a
+       touched path that fails setup or hold could not be repaired.
+     - high
+     - The touched endpoints must close by routing alone. Their setup and
+       hold are reported before and after the change.
+     - Setup and hold of the touched endpoints at both corners, A0 against
+       A1 (Run record "A1 metal-only change").
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - Change 1 puts four levels of spare gates and the wire to their
+       cluster ahead of the NOR2B's head_valid input. The review estimated
+       0.55 to 0.93 ns added against the 1.0 ns kept for the sorter, so a
+       cluster 200 um away could fail setup with no repair allowed. Change 2
+       also adds a pin on entry_valid[15], which lies inside the loop.
+     - medium
+     - The gate sits on head_valid, not in the loop, whose cells stay and
+       whose wires gain only the AND2 input of change 2. Timing is measured
+       after the change on the sorter loop and the head-valid paths at the
+       slow corner.
+     - Endpoint report of A0 and A1 (Run record "A1 metal-only change").
+   * - F2
+     - Two crossings lost in consecutive clk_core cycles merge into a
+       pending event that sets bit 5 again about 14 clk_ctl cycles after the
+       first. A read in between returns 1, and the next read returns 1 again,
+       where the interface said that several overflows set the bit once. The
+       delay to the bit had no bound.
+     - medium
+     - The interface gives the bound, and states that an overflow during an
+       earlier one's handshake sets the bit once more after that handshake
+       (Trough-MSK interface, Status (0x801)).
+     - status_events: a 17th and an 18th crossing at columns 1919 and 1918,
+       the second while the event of the first still crosses.
+   * - F3
+     - Built with change 2 alone, A1 would set bit 5 for a crossing at
+       column 2000 offered to a full sorter, and its keys would equal A0's.
+       The interface describes A1 with both changes only.
+     - medium
+     - A1 is delivered with both changes. If change 1 is withdrawn, the
+       patch of change 2 is rebased so that offered is insert_valid, and
+       crossings at column 1920 or beyond then count toward overflow
+       (Trough-MSK block plan, A1 stepping).
+     - None. A1 with change 2 alone is not built.
+   * - F4
+     - insert_enable drives 16 entries, so A0 could hold cloned NOR2Bs or
+       other sorter cells on head_valid. Moving one B_N pin would leave the
+       others on head_valid, and a crossing at column 2000 would still load
+       entries.
+     - medium
+     - In A0 each lane's insert_enable has exactly one driver, a NOR2B with
+       head_valid on B_N, and the netlist edit stops otherwise. Any other
+       path from head_valid into the sorter's state would show in the
+       equivalence of A1's final netlist with the patched RTL.
+     - The change-1 gate check (three insert enable drivers, each an
+       sg13g2_nor2b_1) and that equivalence both pass in A1's sign-off run
+       in a scratch build.
+   * - F5
+     - The new registers of the patched RTL become spare flops with
+       unrelated names, and the plan gave no map, so equivalence, the
+       crossing check and the constraints could not pair them. The plan's A1
+       sign-off listed only layout comparisons.
+     - medium
+     - The plan lists every new register with its spare flop (Trough-MSK
+       block plan, Netlist edit), and the netlist edit names each flop's
+       output net after its register. A1's sign-off is the whole sign-off
+       command run on A1 together with the own checks: the base-layer XOR,
+       the gate count of change 1, the scan shift through the A1 netlist and
+       the equivalence of A1's final netlist with the patched RTL. The
+       four-state reset check has not been set up for A1.
+     - A1's sign-off run in a scratch build (Run record "A1 metal-only change").
+   * - F6
+     - The chains were stitched before the spare flops had roles, so a chain
+       could end on a spare that becomes a synchronizer's first stage, such
+       as the request's first stage in reg_if.
+     - medium
+     - No used spare flop ends a chain. The output of each one also feeds
+       the scan input of another flop, directly or through a hold buffer, so
+       both first stages lie inside their chains.
+     - The scan shift check on the A1 netlist passes in the scratch build
+       (8 chains, 9,539 flops).
+   * - F7
+     - The change adds pins to A0 nets (head_x[15:7], head_valid,
+       entry_valid[15], status_read and others) and cannot add a buffer, so
+       a tap on a net that already has 8 sinks would break the fanout limit.
+     - medium
+     - The netlist edit does not check fanout itself. Sign-off's electrical
+       check judges every net against max_fanout 8, and in A1's final
+       layout the tapped nets have at most 7 sinks.
+     - Sign-off's electrical check passes on A1 in A1's sign-off run in a
+       scratch build.
+   * - F8
+     - The plan argued the clock of the lane flop only. A bridge spare flop
+       on a gated clk_core branch, such as the flattener's, would miss every
+       overflow during keying.
+     - medium
+     - The netlist edit traces the clock of each used spare flop through
+       buffers and inverters to its clock port (clk_core or clk_ctl), and
+       its reset to the reset source of the logic it joins. It stops on any
+       other root, such as a clock gate.
+     - The netlist edit of A1 passes these checks for all 12 flops.
+   * - F9
+     - "Fill included" did not name the layers of the base-layer XOR, and
+       in SG13G2 Activ and GatPoly density fill are base layers.
+     - low
+     - The plan names the layers compared: every layer below Metal1 in the
+       kit's layer table with all its datatypes, among them Activ, GatPoly,
+       Cont, nSD, pSD and NWell, and the device recognition layers. The
+       block has no active or poly fill.
+     - The base-layer XOR of A0's and A1's GDS passes in the scratch build,
+       with no difference on the 8 layers that hold shapes.
+   * - F10
+     - A 17th crossing at column -5 sets bit 5, as it should, but the status
+       table said that the sorter dropped a crossing inside the raster.
+     - low
+     - The interface and the plan say left of column 1920, negative columns
+       included (Trough-MSK interface, Status (0x801)).
+     - status_events: lost crossings at columns 1919 and -7.
+   * - F11
+     - The plan said the steppings behave alike apart from status bit 5,
+       yet with xr = 1925 and softness code 4 column 1915 reads 640 in A0
+       and 1023 in A1.
+     - low
+     - The plan's sentence names the right-edge keys of change 1
+       (Trough-MSK block plan, A1 stepping).
+     - right_edge.
+   * - F12
+     - Had status_read lasted a whole access, an event in its middle would
+       set the bit, and a later cycle of the same access would clear it
+       unread. The interface did not say clearly what keeps bit 5 out of a
+       descriptor read.
+     - low
+     - status_read is exactly one clk_ctl cycle wide, the cycle in which the
+       read is answered, because the local strobe clears armed. The term of
+       bit 5 is gated by not bridge_finish, so a descriptor read returns bit
+       5 of its word. The interface says so (Trough-MSK interface, Status
+       (0x801)).
+     - status_events (each event seen exactly once by back-to-back reads)
+       and reset_ctl.
+   * - F13
+     - The plan gave no gate kinds for the clusters, no place for the bridge
+       cluster, no wire lengths and no word on hold for the new paths from
+       flop to flop.
+     - low
+     - The plan lists every cell taken with its kind and inputs, the places
+       of the clusters and the distances between them, and requires hold on
+       the new flop-to-flop paths to be met without a hold buffer.
+     - Hold of the spare flops' data pins in the endpoint report (Run
+       record "A1 metal-only change").

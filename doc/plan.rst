@@ -523,8 +523,9 @@ from flops and are budgeted against the early clock.
 
 The sorter's compare-and-shift loop closes with at least 1.0 ns of setup
 slack at the slow corner, kept for the first late change (a gate on its
-insert enable). The A1 stepping places that gate ahead of the loop and leaves
-this margin in place (A1 stepping).
+insert enable). The A1 stepping places that gate ahead of the loop, on
+head_valid, so the loop keeps its cells and the gate's delay falls on the path
+from the queue's head register (A1 stepping).
 
 Outline
 -------
@@ -585,8 +586,9 @@ delivered.
 
 A1's RTL, reference model, testbench, test cases and constraints are A0's with
 two changes applied in order, each as a patch of its own, and A0's files stay
-as they are. Both steppings have the same ports and register map, apart from
-status bit 5, and behave alike in everything else.
+as they are. Both steppings have the same ports and register map apart from
+status bit 5, and they behave alike except for that bit and the keys at the
+right edge of the picture that change 1 alters.
 
 Change 1: crossings off the raster
 ----------------------------------
@@ -620,8 +622,10 @@ ramps down.
 
 Change 1 alters the keys that the switcher shows, and it awaits approval by
 the switcher software group. It is kept separable, with its own patch and its
-own step of the metal-only change, and it is applied first. Without it,
-offered is simply insert_valid in change 2.
+own step of the metal-only change, and it is applied first. A1 is delivered
+with both changes. If change 1 is withdrawn, the patch of change 2 is rebased
+so that offered is insert_valid, and crossings at column 1920 or beyond then
+count toward overflow like any other.
 
 Change 1 may take at most 30 spare gates over all lanes. It takes 8 gates in
 each lane's cluster, 24 at LANES = 3.
@@ -631,16 +635,18 @@ the queue's head flag that the sorter sees as insert_valid. Change 1 forms
 offered from head_valid and head_x, both outputs of the queue's head register,
 and places it on the NOR2B's head_valid input rather than on the enable net.
 The compare-and-shift loop through entry_valid[15] and the insert enable keeps
-its cells and wires, and only the path from the head register grows. The loop
-keeps the setup margin that was reserved for this change (Read path).
+its cells, and its wires gain only the AND2 input that change 2 adds on
+entry_valid[15]. The new gates lie on the path from the head register. The
+setup slack of that path and of the loop is measured on A1's layout against
+the margin that was reserved for this change (Read path).
 
 Change 2: sorter-overflow flag
 ------------------------------
 
 Change 2 adds status bit 5, sorter_overflow, a sticky bit that shows that a
-lane's sorter had to drop a crossing inside the raster because its 16 entries
-were taken. Its behaviour at the register port is specified in the interface
-(Trough-MSK interface, Status).
+lane's sorter had to drop a crossing left of column 1920, negative columns
+included, because its 16 entries were taken. Its behaviour at the register port
+is specified in the interface (Trough-MSK interface, Status).
 
 Each lane has a register ``overflow`` on clk_core, reset by the core reset,
 that samples in every cycle
@@ -686,6 +692,15 @@ long wire from its lane band to the bridge cluster, at the clk_core side of
 the register bridge, through the lane cluster's BUF_4. The bridge cluster
 forms the OR of the lanes and the source's next state, so the wire lies on a
 clk_core path of one period from the lane's register to the source's flops.
+
+In A0's final layout the bridge cluster lies next to the reg_if cluster.
+Measured along x and y between cell origins, the lane clusters' BUF_4 cells are
+about 1.48 mm (lane 0), 1.08 mm (lane 1) and 0.63 mm (lane 2) away from the
+gates that take their wires in the bridge cluster. The request and acknowledge
+wires between the bridge and reg_if clusters are shorter than 40 um. No hold
+buffer can be added either, so hold on the new paths from flop to flop, the
+synchronizer stages among them, must be met by the cells' own clock-to-output
+delay.
 
 Reset of one domain alone in A1
 -------------------------------
@@ -850,16 +865,52 @@ the third inverter.
 Left unused in the reg_if cluster: nand2_1_1, nand2_1_2, nor2_1_1, nor2_1_2,
 xor2_1_0, a21oi_1_0, buf_4_0 and the flop sdfrbpq_1_5.
 
+Registers
+^^^^^^^^^
+
+Each register that the patches add to the RTL is held by one spare flop. The
+netlist edit gives the flop's output net the register's name, so that
+equivalence and the crossing check pair the two, and A1's sign-off
+configuration and constraints name the synchronizers by their spare flops.
+
+================================================  =========================
+register in A1's RTL                              spare flop
+================================================  =========================
+g_lane[N].u_lane.overflow (N = 0 to 2)            spare_laneN_sdfrbpq_1_0
+u_sorter_overflow_src.pending                     spare_bridge_sdfrbpq_1_0
+u_sorter_overflow_src.req                         spare_bridge_sdfrbpq_1_1
+u_sorter_overflow_src.u_ack_sync.stage1           spare_bridge_sdfrbpq_1_2
+u_sorter_overflow_src.u_ack_sync.stage2           spare_bridge_sdfrbpq_1_3
+u_reg_if.u_sorter_overflow_dst.u_req_sync.stage1  spare_reg_if_sdfrbpq_1_0
+u_reg_if.u_sorter_overflow_dst.u_req_sync.stage2  spare_reg_if_sdfrbpq_1_1
+u_reg_if.u_sorter_overflow_dst.ack                spare_reg_if_sdfrbpq_1_2
+u_reg_if.u_sorter_overflow_dst.event_pulse        spare_reg_if_sdfrbpq_1_3
+u_reg_if.sorter_overflow                          spare_reg_if_sdfrbpq_1_4
+================================================  =========================
+
 Sign-off of A1
 --------------
 
 A1's sign-off compares the final A1 layout with A0's final database and holds
 these unchanged:
 
-* base layers: the same cells in the same places, fill included
+* base layers: the same cells in the same places, filler and tie cells
+  included
 * placement: no cell moved or removed
 * clock tree: its cells, places and sinks
 * ports, pin shapes and pin order (edge and order)
 * outline: die and core
 
 The netlist itself is not held, because the spare cells change function.
+
+The base layers are also compared as an XOR of A0's and A1's merged GDS
+files, which must be empty. It covers every layer below Metal1 in the kit's
+layer table with all its datatypes, among them Activ, GatPoly, Cont, nSD, pSD,
+NWell, PWell, ThickGateOx and SalBlock, and the device recognition layers. The
+block's GDS holds no active or poly fill, and the chip's fill over the block
+must stay as for A0 (Trough-MSK integration, Metal fill).
+
+Otherwise A1 is signed off like A0. The whole sign-off command runs on A1
+with A1's own configuration, and the project's own checks add the base-layer
+XOR, the gate count of change 1, the scan shift through every chain of the A1
+netlist and the equivalence of A1's final netlist with the patched RTL.

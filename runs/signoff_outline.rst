@@ -71,6 +71,6 @@ added and no wire is shortened on purpose. A detour of a few hundred microns
 adds some tens of picoseconds at the fast corner, which only helps hold and
 costs less than the setup margins above. So A1 closes setup and hold by
 routing alone, and the closure is checked on A1's layout with the same script
-(``runs/a1_eco.rst``). Had a margin been smaller than a detour, the plan was
+(Run record "A1 metal-only change"). Had a margin been smaller than a detour, the plan was
 to route that net first (``detailed_route -first_nets``) and, if needed, to
 pass the signal through a spare gate of the nearest grid cluster.
