@@ -330,7 +330,8 @@ bits   field            access  reset  meaning
 4      flatten_overrun  RC      0      a frame start came during a run or its
                                        wait, and the run restarted from box 0
 5      sorter_overflow  RC      0      A1 only: a lane's sorter dropped a
-                                       crossing inside the raster because all
+                                       crossing left of column 1920,
+                                       negative columns included, because all
                                        its 16 entries were taken. Reads 0 in
                                        A0
 31:6   reserved         RO      0
@@ -341,16 +342,45 @@ two clk_ctl cycles late, and reads 0 for the first cycles after rst_ctl_n.
 The live bits are synchronized one by one, so a read taken while they change
 can show a combination that never existed in clk_core. Bits 3 and 4, and
 bit 5 in A1, are sticky. An event sets its bit, and a read of status returns
-the bit and clears it.
+the bit and clears it. The sticky bits are cleared only in the one clk_ctl
+cycle in which a status read is answered (status_read in reg_if), the cycle
+that ends with the edge that loads reg_rdata and asserts reg_ack. An event
+that reaches its bit in that cycle sets it again, so the read returns the old
+value and the next read returns 1. An event is therefore never cleared
+without being read.
 
-In A1 sorter_overflow is set a few clk_ctl cycles after a lane offers its
-sorter a crossing at a column below 1920 while the sorter holds 16 crossings.
+In A1 sorter_overflow is set when a lane offers its sorter a crossing left of
+column 1920, negative columns included, while the sorter holds 16 crossings.
 That crossing is lost from the key. A crossing at column 1920 or beyond is
-dropped in any case and never sets the bit. Overflows in several lanes or
-cycles before a read set it once. A read of status clears it. When an overflow
-reaches the bit in the clk_ctl cycle of the clearing read, that read returns
-the old value and the bit is set again, so the next read returns 1. A0 reads
-bit 5 as 0 and keeps the crossings beyond the raster.
+dropped in any case and never sets the bit. A0 reads bit 5 as 0 and keeps the
+crossings beyond the raster.
+
+An overflow reaches clk_ctl through a four-phase handshake, and overflows in
+several lanes in one clk_core cycle make one event. Overflows that come while
+an earlier event is in its handshake are merged into one further event, which
+sets the bit again after that handshake. A read taken in between returns 1,
+and the next read can return 1 once more for overflows that came before the
+first read. The latency of an overflow is counted in clk_ctl cycles from the
+clk_core edge on which the lane's overflow register takes the lost crossing.
+A status read whose reg_ack comes that many clk_ctl rising edges later, or
+after, returns the bit as 1 unless another read has cleared it since the
+overflow's event set it:
+
+==================================================  ==============  ==========
+overflow                                            clk_ctl cycles  at most
+==================================================  ==============  ==========
+no earlier event in its handshake                   6               120 ns
+merged while an earlier event is in its handshake   13              260 ns
+==================================================  ==============  ==========
+
+The event source raises its request on the next clk_core edge, the first
+synchronizer stage takes it on the first or second clk_ctl edge after the
+overflow, and the second stage, the event pulse, the bit and the read take
+one edge each, which makes 6. A merged event is sent only after the
+acknowledge of the earlier one has risen and fallen through both
+synchronizers. Both figures hold at the specified clocks and allow each
+synchronizer to resolve one cycle late when its input changes less than 1 ns
+before its clock edge.
 
 No descriptor can set sorter_overflow. A flattened box gives at most 12
 crossings a line (Trough-MSK block plan, Sorting and spans), so only chord
