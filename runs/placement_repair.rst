@@ -53,3 +53,33 @@ is back at full-2, which passes sign-off. Placed timing before the tree
 therefore stays at clk_core -1.184 ns; a repair at placement that leaves the
 trees as they were (for example one that stops at -0.38 ns, or a tree that
 rebalances SRAM pins after it) has not been tried.
+
+Second attempt: repair stopped at 5% of the period
+===================================================
+
+The one further attempt that the review allowed took the first idea above:
+the same hook with ``repair_timing -setup -skip_pin_swap -setup_margin
+-0.38``, so that repair would stop once clk_core reached the placed target,
+in a scratch build of commit 5ae367a (run full-4). The repair does not stop
+at the margin: it went on to +0.522 ns.
+
+=========  ==========  =========  =========  =========  ===========
+run        stage       clk_core   clk_pix    clk_ctl    hold
+=========  ==========  =========  =========  =========  ===========
+full-4     place       +0.522     +1.820     +3.260     -0.280
+full-4     cts         +0.672     +0.891     +2.629     +0.100
+full-4     final       +0.831     +1.628     +3.158     +0.066
+=========  ==========  =========  =========  =========  ===========
+
+``signoff run ... --only clocks,electrical,slack`` on that layout passed
+slack (setup +0.805 ns, hold +0.075 ns) and clocks, so clk_pix port skew was
+in bounds this time, but failed electrical on the span buffers' read clock::
+
+  fail slew/func/slow_1p08V_125C: 5 pins over; worst
+       g_lane[2].u_span_buffer.u_macro/B_CLK 1.129 ns (at most 0.5952)
+
+Repair at placement again moved cells under the clk_pix tree of the span
+buffers, and the tree that followed left their B_CLK pins on slow nets. The
+attempt was not kept. Placed timing before the tree stays at clk_core
+-1.184 ns (run full-2), which misses the 5% target, and this stays an open
+point.
