@@ -37,10 +37,22 @@ the reg_if cluster (9 instead of 8). The proof of the layout's own netlist
 then passed in about a minute.
 
 The first A1 constraint patch, meant to add the bounds of the new crossing,
-also dropped the line-control crossing bounds below it. A trial sign-off of
-that layout failed slack by -2.206 ns on the line-done paths and sdc on names
-that one of the two netlists lacks. The patch now adds the two bounds and
-names each end both ways with ``get_cells -quiet``.
+also dropped the line-control crossing bounds below it, and it named each end
+of the new crossing by its RTL and its layout name, one of which each netlist
+lacks. A whole trial sign-off of that layout (run a1-trial, scratch build of
+commit 2593fc8 with the patches of that time, 36 minutes) ended::
+
+  FAIL  slack   setup/func/slow_1p08V_125C: -2.2061 ns (at least 0),
+        u_line_ctl_core.u_done_src.req_data[7]$_DFFE_PP_/Q to
+        u_line_ctl_pix.u_done_dst.data[7]$_DFFE_PP_/D; 28 of 19862 endpoints miss
+  FAIL  sdc     read/func: crossings.sdc:97: instance 'u_sorter_overflow_src.req$*' not found
+  ERROR record  runs/signoff.csv has no row for trough_msk-a1
+  SIGNOFF FAIL trough_msk-a1 (not signed off): 27 passed; failed: slack, sdc, record
+
+Every other check passed, DRC, LVS and frozen among them (frozen: 0 cells
+added, removed, resized or moved, 139 nets rerouted). The patch now adds the
+two bounds after the others and names each end both ways with
+``get_cells -quiet``, and the record comes from the release run.
 
 Timing of the touched endpoints
 ===============================
