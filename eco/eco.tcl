@@ -18,6 +18,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PROJECT_DIR)/flow/fastroute.tcl
 source $::env(PROJECT_DIR)/flow/global_route_layers.tcl
 
+# port budgets follow the built trees, as after the A0 tree step
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_sdc $out/trough_msk.sdc
