@@ -54,6 +54,15 @@ added, removed, resized or moved, 139 nets rerouted). The patch now adds the
 two bounds after the others and names each end both ways with
 ``get_cells -quiet``, and the record comes from the release run.
 
+The ECO first read A1's constraints as if the clocks were ideal, so the
+constraints that it wrote for the later steps had port budgets without their
+reference pins, and the flow's own record of A1 read hold -0.533 ns at clk_pix
+input ports, where A0 reads +0.073 ns. Sign-off reads the modes' own
+constraints and was not affected. The ECO now reads them with the trees
+built, as the A0 flow does after its tree step, and A1's record reads hold
++0.054 ns (clk_core), +0.094 ns (clk_ctl) and +0.069 ns (clk_pix), setup as A0,
+and 1.890 ns for the sorter loop (A0 1.883 ns).
+
 Timing of the touched endpoints
 ===============================
 
