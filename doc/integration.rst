@@ -204,8 +204,9 @@ key alike in both. Change 1 awaits approval by the switcher software group
 (Trough-MSK block plan, A1 stepping).
 
 Change 2 adds the sticky bit sorter_overflow in status (0x801) bit 5. It is
-set when a lane's sorter has to drop a crossing inside the raster because its
-16 entries are taken, and a read of status clears it. No descriptor can set
+set when a lane's sorter has to drop a crossing left of column 1920
+(negative columns included) because its 16 entries are taken, and a read of
+status clears it. No descriptor can set
 it, since a flattened box gives at most 12 crossings a line. The bit shows
 only faults such as a corrupted chord bank.
 
