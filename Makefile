@@ -74,7 +74,7 @@ checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
 # The whole sign-off of A0 and then of A1, one at a time, from a clean checkout, then the own
-# checks of both. SIGNOFF_FLAGS takes --release and --record.
+# checks of both. SIGNOFF_FLAGS takes --release, or --record in a run of its own.
 SIGNOFF_FLAGS ?=
 
 signoff: gds a1_views

@@ -14,3 +14,18 @@ trough_msk,setup_slack_ns,0.935254
 trough_msk,synth_cells,53421
 trough_msk,timed_endpoints,47181
 trough_msk,wire_length_um,3.05395e+06
+trough_msk-a1,bench_key_latency,5
+trough_msk-a1,bench_line_cycles,305
+trough_msk-a1,cell_area_um2,1.10608e+06
+trough_msk-a1,core_area_um2,3.55432e+06
+trough_msk-a1,die_area_um2,3.63824e+06
+trough_msk-a1,excepted_endpoints,7876
+trough_msk-a1,exceptions,48
+trough_msk-a1,hold_slack_ns,0.069179
+trough_msk-a1,max_delays_ns,40.986
+trough_msk-a1,period_ns,7.518
+trough_msk-a1,power_mw,14.3221
+trough_msk-a1,setup_slack_ns,0.935254
+trough_msk-a1,synth_cells,53471
+trough_msk-a1,timed_endpoints,47205
+trough_msk-a1,wire_length_um,3.06259e+06
