@@ -27,7 +27,7 @@ on the RTL and, in the sign-off command's gate simulation, on the synthesized
 and routed netlists. With the access timing of P1 the bench passes on the
 RTL. The runs named for A1 are those of A1's testbench, which is A0's with
 A1's patches applied. They pass on A1's RTL and, in the gate simulation of
-A1's sign-off run in a scratch build, on A1's synthesized and routed
+the Release 1.0 sign-off run of A1, on A1's synthesized and routed
 netlists. Layout and sign-off runs name their run record or sign-off check.
 
 First review
@@ -79,7 +79,7 @@ First review
        read strobe nets are kept by name.
      - The spare clusters of the block plan (Scan and spare cells), held in
        every layout by the layout check. The A1 change uses only placed
-       spares. In A1's sign-off run in a scratch build the frozen check found
+       spares. In A1's Release 1.0 sign-off run the frozen check found
        0 changes in base_layers, placement, clock_tree, ports, pins,
        pin_order and outline, and cells_added, cells_removed, cells_resized
        and cells_moved were 0 (Run record "A1 metal-only change").
@@ -246,8 +246,7 @@ Review of the first pass
        across an rst_ctl_n pulse while a write is pending, which no case
        does.
      - reg_port and every run with register accesses. 24 is caught and 103
-       survives in the mutant run of A1's sign-off in a scratch build,
-       whose reg_bridge_core is A0's.
+       survives in the mutant runs of both Release 1.0 sign-off runs.
    * - P2
      - At detailed placement, before any timing repair, clk_core read
        -1.184 ns with ideal clocks (run full-2), beyond the -0.38 ns (5% of
@@ -284,7 +283,7 @@ Review of the first pass
        still survive. Each acts on the seventh or eighth span of one box
        (box 10 for 98, box 3 for 108), and the fault runs do not reach them.
      - right_edge and the fault runs (status_events, reset_core and
-       reset_ctl), in the mutant run of A1's sign-off in a scratch build.
+       reset_ctl), in the mutant run of A1's sign-off of Release 1.0.
 
 Third review: A1 stepping
 =========================
@@ -409,7 +408,7 @@ Findings
        equivalence of A1's final netlist with the patched RTL.
      - The change-1 gate check (three insert enable drivers, each an
        sg13g2_nor2b_1) and that equivalence both pass in A1's sign-off run
-       in a scratch build.
+       of Release 1.0.
    * - F5
      - The new registers of the patched RTL become spare flops with
        unrelated names, and the plan gave no map, so equivalence, the
@@ -423,7 +422,7 @@ Findings
        the gate count of change 1, the scan shift through the A1 netlist and
        the equivalence of A1's final netlist with the patched RTL. The
        four-state reset check has not been set up for A1.
-     - A1's sign-off run in a scratch build (Run record "A1 metal-only change").
+     - A1's Release 1.0 sign-off run and own checks (Run record "Release 1.0").
    * - F6
      - The chains were stitched before the spare flops had roles, so a chain
        could end on a spare that becomes a synchronizer's first stage, such
@@ -432,7 +431,7 @@ Findings
      - No used spare flop ends a chain. The output of each one also feeds
        the scan input of another flop, directly or through a hold buffer, so
        both first stages lie inside their chains.
-     - The scan shift check on the A1 netlist passes in the scratch build
+     - The scan shift check on the A1 netlist passes in the Release 1.0 run
        (8 chains, 9,539 flops).
    * - F7
      - The change adds pins to A0 nets (head_x[15:7], head_valid,
@@ -442,8 +441,7 @@ Findings
      - The netlist edit does not check fanout itself. Sign-off's electrical
        check judges every net against max_fanout 8, and in A1's final
        layout the tapped nets have at most 7 sinks.
-     - Sign-off's electrical check passes on A1 in A1's sign-off run in a
-       scratch build.
+     - Sign-off's electrical check passes in A1's Release 1.0 sign-off run.
    * - F8
      - The plan argued the clock of the lane flop only. A bridge spare flop
        on a gated clk_core branch, such as the flattener's, would miss every
@@ -462,7 +460,7 @@ Findings
        kit's layer table with all its datatypes, among them Activ, GatPoly,
        Cont, nSD, pSD and NWell, and the device recognition layers. The
        block has no active or poly fill.
-     - The base-layer XOR of A0's and A1's GDS passes in the scratch build,
+     - The base-layer XOR of A0's and A1's GDS passes in the Release 1.0 run,
        with no difference on the 8 layers that hold shapes.
    * - F10
      - A 17th crossing at column -5 sets bit 5, as it should, but the status

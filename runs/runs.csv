@@ -29,3 +29,5 @@ full-4,2026-12-21,5ae367a+,place,3,60132,55.8,0.522,1.820,3.260,0.000,-0.280,,,1
 full-4,2026-12-21,5ae367a+,final,3,63504,57.0,0.831,1.628,3.158,0.000,0.066,,,1108769,placement_repair.rst
 a1-trial,2026-12-21,2593fc8+,signoff,3,63878,57.0,-2.206,,,-51.170,0.069,0,0,1106080,a1_eco.rst
 a1-eco,2026-12-21,58601c9,final,3,63868,57.0,0.996,1.592,3.787,0.000,0.054,0,0,1106080,a1_eco.rst
+release-A0,2026-12-21,5e3deb1,signoff,3,63868,57.0,0.935,,,0.000,0.069,0,0,1106080,release.rst
+release-A1,2026-12-21,5e3deb1,signoff,3,63868,57.0,0.935,,,0.000,0.069,0,0,1106080,release.rst
