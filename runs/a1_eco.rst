@@ -99,3 +99,19 @@ and 0.981 ns in A1. Every new flop-to-flop path meets hold at the fast
 corner by at least 0.178 ns without a buffer. The crossing's two synchronizer
 inputs are bounded by set_max_delay and left out of hold (20 ns from the
 bridge to reg_if, 7.518 ns back).
+
+Sign-off runs of A1
+===================
+
+=============  ========  ====================================================
+run            commit    result
+=============  ========  ====================================================
+a1-trial       2593fc8+  whole run: FAIL on slack (-2.206 ns), sdc and record;
+                         27 checks passed, DRC with the extra rules among them
+a1-record      58601c9   ``--record`` with the checks that give the recorded
+                         figures: PARTIAL, 11 passed
+release-A1     5e3deb1   whole run with ``--release``: SIGNOFF PASS, 30 passed
+=============  ========  ====================================================
+
+The release run's figures and the own checks that followed it are in Run
+record "Release 1.0".
