@@ -6,7 +6,6 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
-design=trough_msk
 
 if [ $# -lt 1 ] || [ ! -s "$1" ]; then
   echo "equivalence: no layout or netlist given, or it is empty: ${1:-}" >&2
@@ -34,6 +33,7 @@ platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 description=$(realpath "${DESIGN_JSON:-$root/design.json}")
 [ -s "$description" ] || { echo "equivalence: no design description at $description" >&2; exit 2; }
+design=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$description")
 macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$description")
 libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 lefs=("$platform/lef/sg13g2_tech.lef" "$platform/lef/sg13g2_stdcell.lef")

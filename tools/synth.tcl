@@ -30,8 +30,11 @@ read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 
 # nets kept by name for late changes
 # only the layout buffers the sorter's insert enable, since a net under dont_touch gets no
-# buffers here. Its name then stays on the driver side for a gate to be added by hand.
-set_dont_touch [get_nets {*.u_sorter.insert_enable}]
+# buffers here. Its name then stays on the driver side for a gate to be added by hand. The
+# derivative has A1's changes in its RTL and keeps none.
+if { $::env(KEEP_INSERT_ENABLE) } {
+  set_dont_touch [get_nets {*.u_sorter.insert_enable}]
+}
 
 synthesize -effort $::env(SYNTH_EFFORT)
 
