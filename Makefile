@@ -1,5 +1,8 @@
 include tools/flow.mk
-include flow/config.mk
+
+# the flow's settings, flow/config.mk for A0 and msk16/config.mk for the derivative
+FLOW_CONFIG ?= flow/config.mk
+include $(FLOW_CONFIG)
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
@@ -24,10 +27,10 @@ SIGNOFF_DIR := $(BUILD)/$(DESIGN)
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ORFS_WORK)) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(ORFS_WORK)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: all synth floorplan gpl place cts grt route final gds views handoff ci check check_final check_test \
+.PHONY: all synth floorplan gpl place cts grt route final gds views handoff ci check check_final check_test paths \
 	picture report clean versions FORCE signoff check_scan check_x check_targets check_pins checks_self_test
 all: place
 
@@ -48,39 +51,46 @@ ci: gpl check_test a1_src
 	signoff run signoff/$(DESIGN).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
+	$(MAKE) --no-print-directory msk16_ci_derivative
 
 # own checks beside the sign-off command
+# The top's name and source follow DESIGN and RTL_FILES. Only the derivative sets CHECK_DESIGN_JSON
+# and CHECK_XCHECK_TB, and the four-state check takes the project's own files where they are empty.
 CHECKS_DIR = $(BUILD)/checks
+TOP_ENV    = TOP=$(DESIGN) TOP_FILE=$(filter %/$(DESIGN).sv,$(RTL_FILES))
+XCHECK_ENV = SIM_EXE=$(SIM_EXE) DESIGN_JSON=$(CHECK_DESIGN_JSON) XCHECK_TB=$(CHECK_XCHECK_TB) $(TOP_ENV)
 
 check_scan: $(FINAL_DIR)/$(DESIGN).def
-	WORK=$(CHECKS_DIR)/scan_shift SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
+	WORK=$(CHECKS_DIR)/scan_shift SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" $(TOP_ENV) \
 	scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN).def
 
 check_x: $(SYNTH_DIR)/$(DESIGN).odb
-	WORK=$(CHECKS_DIR)/xcheck SIM_EXE=$(SIM_EXE) scripts/xcheck.sh $(SYNTH_DIR)/$(DESIGN).v
+	WORK=$(CHECKS_DIR)/xcheck $(XCHECK_ENV) scripts/xcheck.sh $(SYNTH_DIR)/$(DESIGN).v
 
 check_targets: $(FINAL_DIR)/$(DESIGN).def
-	WORK=$(CHECKS_DIR)/targets UTIL_MIN=$(UTIL_MIN) UTIL_MAX=$(UTIL_MAX) \
+	WORK=$(CHECKS_DIR)/targets UTIL_MIN=$(UTIL_MIN) UTIL_MAX=$(UTIL_MAX) $(TOP_ENV) \
 	scripts/check_targets.py $(FINAL_DIR)/$(DESIGN).def
 
 check_pins: $(SYNTH_DIR)/$(DESIGN).odb
-	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
+	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
 
 checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
-	WORK=$(CHECKS_DIR)/scan_shift_self SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" \
+	WORK=$(CHECKS_DIR)/scan_shift_self SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" $(TOP_ENV) \
 	scripts/scan_shift.sh --self-test $(FINAL_DIR)/$(DESIGN).def
-	WORK=$(CHECKS_DIR)/xcheck_self SIM_EXE=$(SIM_EXE) scripts/xcheck.sh --self-test $(SYNTH_DIR)/$(DESIGN).v
-	WORK=$(CHECKS_DIR)/targets_self scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
-	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
+	WORK=$(CHECKS_DIR)/xcheck_self $(XCHECK_ENV) scripts/xcheck.sh --self-test $(SYNTH_DIR)/$(DESIGN).v
+	WORK=$(CHECKS_DIR)/targets_self $(TOP_ENV) scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
+	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
-# The whole sign-off of A0 and then of A1, one at a time, from a clean checkout, then the own
-# checks of both. SIGNOFF_FLAGS takes --release, or --record in a run of its own.
+# The whole sign-off of A0, of A1 and of trough_msk16, one at a time, from a clean checkout, then
+# the own checks of all three. SIGNOFF_FLAGS takes --release, or --record in a run of its own.
 SIGNOFF_FLAGS ?=
 
 signoff: gds a1_views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	signoff run signoff/$(DESIGN)_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_a1
+	$(MAKE) --no-print-directory msk16_signoff_derivative
 	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test checks_a1
+	$(MAKE) --no-print-directory msk16_checks_derivative
 
 # content stamps
 # a stamp is rewritten only when the hash of its stage's inputs and settings changes, so a
@@ -110,14 +120,15 @@ define stage
 endef
 
 FLOW_FILES     = tools/flow.mk flow/write_def.tcl
-SYNTH_SETTINGS = LANES SYNTH_EFFORT SLOW_LIB_FILES DONT_USE_CELLS ADDITIONAL_LEFS
+SYNTH_SETTINGS = LANES SYNTH_EFFORT SLOW_LIB_FILES DONT_USE_CELLS ADDITIONAL_LEFS KEEP_INSERT_ENABLE
 FLOOR_HOOKS    = $(addprefix flow/,floorplan_util.tcl make_tracks.tcl fastroute.tcl floorplan_edits.tcl \
 	scan_replace.tcl ties.tcl macro_place.tcl keepouts.tcl pdn.tcl)
 FLOOR_SETTINGS = CORE_SITES CORE_ROWS LANE_CHANNEL BUS_CHANNEL WEST_CHANNEL MACRO_KEEPOUT BACK_KEEPOUT \
+	DESC_COLUMN DESC_GAP KEEP_INSERT_ENABLE \
 	MACRO_PLACE_HALO REMOVE_ABC_BUFFERS SKIP_REPAIR_TIE_FANOUT
-GPL_HOOKS      = $(addprefix flow/,floorplan_util.tcl first_placement.tcl spares.tcl scan_stitch.tcl \
+GPL_HOOKS      = $(addprefix flow/,floorplan_util.tcl first_placement.tcl spares.tcl scan_stitch.tcl capture_flops.tcl \
 	ties.tcl pins.tcl global_placement_edits.tcl)
-GPL_SETTINGS   = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SPARE_PITCH SCAN_CHAINS \
+GPL_SETTINGS   = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SPARE_PITCH SCAN_CHAINS CAPTURE_AT_PINS \
 	SCAN_CHAIN_CLOCKS SCAN_MAX_LENGTH
 PLACE_SETTINGS = CORNERS FAST_LIB_FILES CAP_MARGIN SLEW_MARGIN POST_RESIZE_TCL
 CTS_HOOKS      = $(addprefix flow/,floorplan_util.tcl clock_entry.tcl clock_balance.tcl post_cts.tcl) \
@@ -137,7 +148,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/reports $(RESULTS)/1_* && mkdir -p $(SYNTH_DIR)/reports $(RESULTS)
 	DESIGN_NAME=$(DESIGN) NUM_CORES=$(THREADS) LANES=$(LANES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	KEEP_INSERT_ENABLE=$(KEEP_INSERT_ENABLE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SDC_DIR=/opt/signoff \
@@ -193,7 +204,7 @@ $(GRT_DIR)/inputs.sha256: $(CTS_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(CTS_DIR)/$(DESIGN).sdc $(GRT_HOOKS) $(FLOW_FILES),$(GRT_SETTINGS))
 
 $(GRT_DIR)/$(DESIGN).odb: $(GRT_DIR)/inputs.sha256
-	rm -f $(RESULTS)/5_* $(REPORTS)/congestion*.rpt
+	rm -f $(RESULTS)/5_* $(REPORTS)/congestion*.rpt $(GRT_DIR)/congestion*.rpt
 	$(call stage,$(GRT_DIR),$(CTS_DIR),4_cts,do-5_1_grt,5_1_grt)
 	cp $(LOGS)/5_1_*.log $(GRT_DIR)/
 	-cp $(REPORTS)/congestion*.rpt $(GRT_DIR)/
@@ -264,6 +275,15 @@ $(FINAL_DIR)/report.txt: $(FINAL_DIR)/$(DESIGN).def flow/report.tcl
 
 report: $(PLACE_DIR)/report.txt
 
+# placed timing in the functional mode, and the macros' read paths
+$(PLACE_DIR)/paths.txt: $(PLACE_DIR)/$(DESIGN).odb flow/placed_paths.tcl
+	ODB_FILE=$(PLACE_DIR)/$(DESIGN).odb SDC_FILE=$(dir $(SDC_FILE))func.sdc LIB_FILES="$(SLOW_LIB_FILES)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) flow/placed_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -v '^\[' $@.log | sed -n '/^== worst/,$$p' > $@
+	cat $@
+
+paths: $(PLACE_DIR)/paths.txt
+
 # pictures
 picture: doc/placement.png doc/layout.png runs/layout_routed.png
 
@@ -308,3 +328,4 @@ FORCE:
 # hand-off views of both revisions, and the A1 stepping
 include flow/handoff.mk
 include eco/a1.mk
+include msk16/msk16.mk

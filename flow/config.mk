@@ -60,6 +60,9 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MACRO_PLACE_HALO    = 6 6
 export REMOVE_ABC_BUFFERS  = 1
 
+# the sorters' insert enables stay unbuffered under their names for A1's change 1
+export KEEP_INSERT_ENABLE ?= 1
+
 # the stock repair gives every tie load a cell of its own, the floorplan hook shares them
 export SKIP_REPAIR_TIE_FANOUT = 1
 

@@ -10,7 +10,7 @@ set kept 0
 foreach net [[ord::get_db_block] getNets] {
   set name [plain_name $net]
   if { $name == "u_reg_if.status_read" || $name == "u_reg_if.read_strobe"
-       || [string match *.u_sorter.insert_enable $name] } {
+       || ($::env(KEEP_INSERT_ENABLE) && [string match *.u_sorter.insert_enable $name]) } {
     $net setDoNotTouch 1
     incr kept
   }

@@ -120,6 +120,17 @@ proc macro_plan { } {
     utl::error FLW 903 "found [llength $descs] descriptor srams, expected 1"
   }
   set desc_y [expr { $y0 + [snap_down [expr { $y1 - $y0 - [$desc getHeight] }] $row] }]
+
+  # the derivative keeps the descriptor at the north end of the east column, since four bands
+  # leave too short a strip above the span buffers
+  if { [info exists ::env(DESC_COLUMN)] && $::env(DESC_COLUMN) == "east" } {
+    set desc_x [expr { $middle_x + [snap_up [expr { [$span getWidth] + [dbu $::env(DESC_GAP)] }] $site] }]
+    lappend plan [list [lindex $descs 0] $desc_x $desc_y R0]
+    if { $desc_x + [$desc getWidth] > $x1 } {
+      utl::error FLW 905 "core too narrow: descriptor ends at [microns [expr { $desc_x + [$desc getWidth] }]] um"
+    }
+    return $plan
+  }
   lappend plan [list [lindex $descs 0] $middle_x $desc_y R0]
 
   set top_span [expr { $y0 + ([lane_count] - 1) * $band_pitch + $span_offset + [$span getHeight] }]

@@ -16,3 +16,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 utl::info FLW 912 "$count lane regions released after global placement"
+
+# the capture flops held at their pins are freed for legalization
+if { [info exists ::env(CAPTURE_AT_PINS)] && $::env(CAPTURE_AT_PINS) } {
+  source $::env(FLOW_DIR)/capture_flops.tcl
+  foreach entry [capture_flops] {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+}

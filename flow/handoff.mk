@@ -25,7 +25,11 @@ handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(DESIGN),.odb .gds .lef .v _pg.
 	$(foreach c,$(HANDOFF_CORNERS),_$(c).lib _$(RC_$(c)).spef) $(foreach m,$(HANDOFF_MODES),_$(m).sdc))
 
 .PHONY: handoff_a0 handoff_a1
+
+# the derivative's build has a hand-off of its own
+ifeq ($(DESIGN),trough_msk)
 handoff: handoff_a0 handoff_a1
+endif
 handoff_a0: $(call handoff_files,a0)
 handoff_a1: $(call handoff_files,a1) $(HANDOFF_DIR)/a1/$(DESIGN)_spares.csv
 

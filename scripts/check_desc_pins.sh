@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: scripts/check_desc_pins.sh NETLIST [--selftest]
+# TOP names the netlist's top module, trough_msk unless given.
 # With --selftest the check must fail on a copy of the netlist in which the
 # A_MEN flop takes the core reset asynchronously.
 set -euo pipefail

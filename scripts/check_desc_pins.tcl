@@ -1,4 +1,5 @@
-# usage: openroad -exit -no_init check_desc_pins.tcl  (NETLIST in the environment)
+# usage: openroad -exit -no_init check_desc_pins.tcl  (NETLIST, and TOP unless trough_msk, in the
+# environment)
 # Every input pin of the descriptor SRAM must be driven, through buffers and
 # inverters only, by a tie cell or by a flop whose asynchronous pins are tied
 # off. An asynchronous reset would otherwise move the pins inside the macro's
@@ -11,7 +12,11 @@ foreach lef [glob $platform/sg13g2_sram/lef/RM_IHPSG13_*_256x*_c2_bm_bist.lef] {
   read_lef $lef
 }
 read_verilog $::env(NETLIST)
-link_design trough_msk
+if {[info exists ::env(TOP)] && $::env(TOP) != ""} {
+  link_design $::env(TOP)
+} else {
+  link_design trough_msk
+}
 
 set block [ord::get_db_block]
 set failures 0

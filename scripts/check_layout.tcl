@@ -60,6 +60,25 @@ proc lane_of { inst } {
   return -1
 }
 
+# edge of a macro that its signal pins lie along
+proc pin_side { inst } {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] != "SIGNAL" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set sum [expr { $sum + ([$pin yMin] + [$pin yMax]) / 2.0 }]
+    incr count
+  }
+  if { $count == 0 } {
+    return none
+  }
+  return [expr { $sum / $count < ([$box yMin] + [$box yMax]) / 2.0 ? "south" : "north" }]
+}
+
 proc by_lane { insts } {
   set table {}
   foreach inst [lsort -command { apply { { a b } {
@@ -77,6 +96,9 @@ if { [llength $descs] != 1 || $lanes < 3 || $lanes > 5 || [llength $chords] != 2
   fail "macros: [llength $descs] descriptor, [llength $chords] chord banks, $lanes span buffers"
 } else {
   pass "macros: 1 descriptor, [llength $chords] chord banks, $lanes span buffers"
+}
+if { [info exists ::env(LANES)] && $lanes != $::env(LANES) } {
+  fail "macros: $lanes span buffers, LANES is $::env(LANES)"
 }
 
 foreach inst [concat $descs $chords $spans] {
@@ -104,6 +126,9 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
   if { [$bank_a getOrient] != "R0" || [$bank_b getOrient] != "MX" } {
     fail "lane $lane: banks are [$bank_a getOrient] and [$bank_b getOrient], expected R0 above MX"
   }
+  if { [pin_side $bank_a] != "south" || [pin_side $bank_b] != "north" } {
+    fail "lane $lane: bank pins face [pin_side $bank_a] and [pin_side $bank_b], not the lane channel"
+  }
   set west [expr { [$core xMin] + $::env(WEST_CHANNEL) * $dbu }]
   if { abs([$box_a xMin] - $west) > $dbu || abs([$box_b xMin] - $west) > $dbu } {
     fail "lane $lane: banks not $::env(WEST_CHANNEL) um inside the west edge of the core"
@@ -123,6 +148,9 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
   if { [$span getOrient] != "R0" } {
     fail "lane $lane: span buffer turned [$span getOrient]"
   }
+  if { [pin_side $span] != "south" } {
+    fail "lane $lane: span buffer pins face [pin_side $span], expected south"
+  }
   if { [$box_s xMin] < [$box_a xMax] + $::env(BUS_CHANNEL) * $dbu } {
     fail "lane $lane: span buffer starts [um [expr { [$box_s xMin] - [$box_a xMax] }]] um east of the\
       banks, less than the bus channel"
@@ -132,14 +160,37 @@ for { set lane 0 } { $lane < $lanes } { incr lane } {
   }
 }
 set desc [lindex $descs 0]
+set east [expr { [info exists ::env(DESC_COLUMN)] && $::env(DESC_COLUMN) == "east" }]
 if { $desc != "" } {
   set box_d [$desc getBBox]
   if { [$desc getOrient] != "R0" || [$core yMax] - [$box_d yMax] > 4 * $dbu } {
     fail "descriptor: [$desc getOrient] with its top [um [expr { [$core yMax] - [$box_d yMax] }]] um\
       below the core, expected R0 at the north edge"
   }
+  if { [pin_side $desc] != "south" } {
+    fail "descriptor: pins face [pin_side $desc], expected south"
+  }
 }
-pass "macros: orientation and position checked for $lanes lanes"
+
+# the derivative's descriptor heads the east column, DESC_GAP east of the span buffers
+if { $east && $desc != "" && [llength $spans] } {
+  set span_east [tcl::mathfunc::max {*}[lmap span $spans { [$span getBBox] xMax }]]
+  set gap [expr { [$box_d xMin] - $span_east }]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  if { ![info exists ::env(DESC_GAP)] } {
+    fail "descriptor: DESC_COLUMN is east but DESC_GAP is not set"
+  } elseif { abs($gap - $::env(DESC_GAP) * $dbu) > $site } {
+    fail "descriptor: west edge [um $gap] um east of the span buffers, DESC_GAP is $::env(DESC_GAP)"
+  }
+  if { [$box_d xMax] > [$core xMax] } {
+    fail "descriptor: east edge [um [expr { [$box_d xMax] - [$core xMax] }]] um beyond the core"
+  }
+}
+if { $east } {
+  pass "macros: orientation and position checked for $lanes lanes, descriptor in the east column"
+} else {
+  pass "macros: orientation and position checked for $lanes lanes"
+}
 
 # keep-outs round macros and between them
 # a global placement is not legal yet, so only rows and cells of a detailed one are held to it
@@ -443,6 +494,107 @@ if { [dict size $seen] == 0 } {
   fail "chains: no scan flop found in any chain"
 } elseif { $unchained == 0 } {
   pass "chains: [dict size $seen] flops in [llength $chain_report] chains ($chain_report)"
+}
+
+# capture flops by the macros' data-out pins
+# The capture flop of a pin is the flop whose D is on the pin's net, or behind the one buffer that
+# repair may add. The distance runs from the pin to the flop's D pin, centre to centre, along x
+# plus y. The bound is half the lane channel, so a flop that meets it sits on its own bank's side
+# of the channel. It is far above the 10 to 15 um at which global placement leaves the flops,
+# because 64 flops 16.8 um wide on a pin pitch of 11.24 um fill one and a half rows under a bank,
+# and legalization pushes them several rows and flop widths aside.
+if { [info exists ::env(CAPTURE_AT_PINS)] && $::env(CAPTURE_AT_PINS) } {
+  set capture_bound [format %g [expr { $::env(LANE_CHANNEL) / 2.0 }]]
+  proc is_flop { inst } {
+    return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+  }
+
+  proc centre { box } {
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+  }
+
+  proc d_loads { net buffered } {
+    set found {}
+    foreach load [$net getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set inst [$load getInst]
+      if { [is_flop $inst] && [[$load getMTerm] getName] == "D" } {
+        lappend found [list $load $buffered]
+      } elseif { !$buffered && [is_buffer $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend found {*}[d_loads [$output getNet] 1]
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  set bound [expr { $capture_bound * $dbu }]
+  set pins 0
+  set captures 0
+  set behind_buffer 0
+  set far 0
+  set uncaptured 0
+  set worst -1
+  set worst_text ""
+  foreach macro $all_macros {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isOutputSignal] || $net == "NULL" } {
+        continue
+      }
+      set loaded 0
+      foreach load [$net getITerms] {
+        incr loaded [$load isInputSignal]
+      }
+      # the span buffers' write ports leave A_DOUT unread
+      if { !$loaded } {
+        continue
+      }
+      incr pins
+      set pin_text "[name_of $macro]/[[$iterm getMTerm] getName]"
+      set flops [d_loads $net 0]
+      if { [llength $flops] == 0 } {
+        if { $uncaptured < 5 } {
+          fail "capture: $pin_text reaches no flop, directly or behind one buffer"
+        }
+        incr uncaptured
+        continue
+      }
+      lassign [centre [$iterm getBBox]] pin_x pin_y
+      foreach entry $flops {
+        lassign $entry load buffered
+        incr captures
+        incr behind_buffer $buffered
+        lassign [centre [$load getBBox]] flop_x flop_y
+        set distance [expr { abs($flop_x - $pin_x) + abs($flop_y - $pin_y) }]
+        set flop_text "[name_of [$load getInst]] from $pin_text"
+        if { $distance > $worst } {
+          set worst $distance
+          set worst_text $flop_text
+        }
+        if { $distance > $bound } {
+          if { $far < 5 } {
+            fail "capture: [um $distance] um to $flop_text, bound $capture_bound um"
+          }
+          incr far
+        }
+      }
+    }
+  }
+  if { $pins == 0 } {
+    fail "capture: no macro output pin with a load"
+  } elseif { $far || $uncaptured } {
+    fail "capture: $far flops beyond $capture_bound um and $uncaptured pins without a capture flop,\
+      worst [um $worst] um to $worst_text"
+  } else {
+    pass "capture: $captures flops of $pins macro output pins within $capture_bound um\
+      ($behind_buffer behind a buffer), worst [um $worst] um to $worst_text"
+  }
 }
 
 # spare clusters

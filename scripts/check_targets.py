@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """usage: scripts/check_targets.py [--self-test] LAYOUT.def
 
-WORK (scratch folder), UTIL_MIN and UTIL_MAX may come from the environment.
-The latency and line-cycle figures are goals of the sign-off configuration
-and are judged there, not here."""
+WORK (scratch folder), UTIL_MIN, UTIL_MAX, TOP (the top module, trough_msk
+unless given) and TOP_FILE (its source, rtl/TOP.sv unless given, relative to
+the project) may come from the environment. The latency and line-cycle
+figures are goals of the sign-off configuration and are judged there, not
+here."""
 
 import os
 import re
@@ -14,6 +16,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACROS = ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 PLANNED_INSTANCES = 32000
 START_UTILIZATION = 56.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.015
 SIDES = [
     ("east", r"^(vid_|key_)|^(clk_pix|rst_pix_n)$"),
     ("north", r"^reg_|^(clk_ctl|rst_ctl_n)$"),
@@ -98,11 +102,19 @@ def read_def(path):
     }
 
 
+def top_name():
+    return os.environ.get("TOP") or "trough_msk"
+
+
 def top_ports():
-    text = open(os.path.join(ROOT, "rtl", "trough_msk.sv")).read()
-    head = re.search(r"module\s+trough_msk\b.*?\)\s*\((.*?)\);", text, re.S)
+    top = top_name()
+    path = os.path.join(ROOT, os.environ.get("TOP_FILE") or os.path.join("rtl", top + ".sv"))
+    if not os.path.isfile(path):
+        raise CheckError(f"no source {path} for the top {top}")
+    text = open(path).read()
+    head = re.search(r"module\s+" + re.escape(top) + r"\b.*?\)\s*\((.*?)\);", text, re.S)
     if not head:
-        raise CheckError("no port list in rtl/trough_msk.sv")
+        raise CheckError(f"no port list of module {top} in {path}")
     ports = {}
     for _, width, name in re.findall(r"(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", head.group(1)):
         ports[name] = width
@@ -165,8 +177,15 @@ def check_layout(layout, sizes, sites, util_min, util_max, lines):
                  f"and decap cells not counted), {instances / PLANNED_INSTANCES:.2f} times the planned "
                  f"{PLANNED_INSTANCES}")
 
-    # pin sides
+    # die aspect
     x0, y0, x1, y1 = layout["die"]
+    aspect = (x1 - x0) / (y1 - y0) if y1 > y0 else 0.0
+    verdict = "pass" if abs(aspect - ASPECT) <= ASPECT_TOLERANCE else "FAIL"
+    failures += verdict == "FAIL"
+    lines.append(f"{verdict} aspect: die {(x1 - x0) / dbu:.2f} x {(y1 - y0) / dbu:.2f} um, {aspect:.3f}, "
+                 f"target 3:2")
+
+    # pin sides
     tolerance = 5 * dbu
     ports = top_ports()
     wrong = 0
@@ -198,7 +217,7 @@ def check_layout(layout, sizes, sites, util_min, util_max, lines):
                 wrong += 1
     extra = [name for name in layout["pins"] if re.sub(r"\[\d+\]$", "", name) not in ports]
     for name in extra:
-        lines.append(f"FAIL pins: {name} is no port of trough_msk")
+        lines.append(f"FAIL pins: {name} is no port of {top_name()}")
         wrong += 1
     if wrong == 0:
         lines.append(f"pass pins: {len(layout['pins'])} signal pins on their planned edges")
@@ -245,6 +264,27 @@ def self_test(def_path, work):
         return 2
     caught = [line for line in moved_lines if line.startswith("FAIL pins: key_valid")]
     print(f"self-test moved pin: {'fails, as it must' if caught else 'PASSED'}: {caught[:1]}")
+    status |= 0 if caught else 1
+
+    # a die 10% wider must fail the aspect check, where the layout itself has the planned aspect
+    area = re.compile(r"^(DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*)(-?\d+)", re.M)
+    widened, count = area.subn(lambda match: match.group(1) + str(int(int(match.group(2)) * 1.1)), text, count=1)
+    if count != 1:
+        print("self-test: the DEF has no rectangular DIEAREA to widen")
+        return 2
+    wide_def = os.path.join(work, "wide_die.def")
+    open(wide_def, "w").write(widened)
+    try:
+        wide_lines = []
+        check_layout(read_def(wide_def), sizes, sites, 0, 100, wide_lines)
+    except (CheckError, OSError) as error:
+        print(f"self-test: the widened layout could not be read: {error}")
+        return 2
+    if any(line.startswith("FAIL aspect") for line in original):
+        print("self-test: the layout already fails on its aspect, so the wide die proves nothing")
+        return 2
+    caught = [line for line in wide_lines if line.startswith("FAIL aspect")]
+    print(f"self-test wide die: {'fails, as it must' if caught else 'PASSED'}: {caught[:1]}")
     status |= 0 if caught else 1
 
     return status

@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
 # scripts/scan_shift.sh [--self-test] NETLIST.v|LAYOUT.def
-# WORK (scratch folder) and SCAN_CHAIN_CLOCKS may come from the environment
+# WORK (scratch folder), SCAN_CHAIN_CLOCKS, TOP (the netlist's top module, trough_msk unless
+# given) and FLOW_CONFIG (the settings that hold SCAN_CHAIN_CLOCKS otherwise, flow/config.mk
+# unless given) may come from the environment
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$here")
 simulate=$root/tools/four_state_sim.sh
 chains=8
+top=${TOP:-trough_msk}
 
 self_test=0
 if [ "${1:-}" = "--self-test" ]; then
@@ -85,7 +88,13 @@ fi
 mapfile -t lengths < <(grep '^+length' "$work/lengths.txt")
 
 # the clock each chain is stitched for, from the flow settings unless given
-clocks=${SCAN_CHAIN_CLOCKS:-$(sed -n 's/^export SCAN_CHAIN_CLOCKS *?*= *//p' "$root/flow/config.mk")}
+settings=${FLOW_CONFIG:-flow/config.mk}
+[ "${settings#/}" = "$settings" ] && settings=$root/$settings
+if [ -z "${SCAN_CHAIN_CLOCKS:-}" ] && [ ! -s "$settings" ]; then
+  echo "scan_shift: no SCAN_CHAIN_CLOCKS given and no settings at $settings" >&2
+  exit 2
+fi
+clocks=${SCAN_CHAIN_CLOCKS:-$(sed -n 's/^export SCAN_CHAIN_CLOCKS *?*= *//p' "$settings")}
 read -r -a clocks <<< "$clocks"
 if [ "${#clocks[@]}" -ne "$chains" ]; then
   echo "scan_shift: SCAN_CHAIN_CLOCKS names ${#clocks[@]} clocks for $chains chains" >&2
@@ -102,6 +111,7 @@ simulate() {
   # the testbench comes first, so that its time unit holds for the netlist too
   {
     echo "+define+FUNCTIONAL"
+    echo "+define+SCAN_TOP=$top"
     printf '%s\n' "$here/scan_shift.sv" "$source" "${models[@]}"
   } > "$folder/files.f"
   local status=0

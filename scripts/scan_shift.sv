@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef SCAN_TOP
+`define SCAN_TOP trough_msk
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -24,7 +28,7 @@ module scan_shift_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
-  trough_msk dut (
+  `SCAN_TOP dut (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .clk_pix        (clk_pix),

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # scripts/xcheck.sh [--self-test] [NETLIST]
-# NETLIST defaults to build/synth/trough_msk.v
-# WORK (scratch folder) may come from the environment
+# NETLIST defaults to build/synth/TOP.v
+# WORK (scratch folder), TOP (trough_msk unless given), DESIGN_JSON (the design description whose
+# files make the RTL, design.json unless given) and XCHECK_TB (the testbench, tb/xcheck_tb.sv
+# unless given) may come from the environment, with paths relative to the project
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -13,7 +15,7 @@ if [ "${1:-}" = "--self-test" ]; then
   self_test=1
   shift
 fi
-netlist=$(realpath -m "${1:-$root/build/synth/trough_msk.v}")
+netlist=$(realpath -m "${1:-$root/build/synth/${TOP:-trough_msk}.v}")
 if [ ! -s "$netlist" ]; then
   echo "xcheck: no synthesized netlist at $netlist" >&2
   exit 2
@@ -24,6 +26,16 @@ command -v python3 > /dev/null || { echo "xcheck: python3 is not on PATH" >&2; e
 work=${WORK:-$(mktemp -d "${TMPDIR:-/tmp}/xcheck.XXXXXX")}
 mkdir -p "$work"
 work=$(realpath "$work")
+
+# a path of the design description or the environment, relative to the project
+project_path() {
+  case "$1" in
+    /*) echo "$1" ;;
+    *) echo "$root/$1" ;;
+  esac
+}
+design=$(project_path "${DESIGN_JSON:-design.json}")
+bench=$(project_path "${XCHECK_TB:-tb/xcheck_tb.sv}")
 
 # models
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -36,11 +48,14 @@ models=(
   "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 )
 for model in "${models[@]}" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$root/tb/models/sg13g2_slgcp_1.sv" \
-    "$root/tb/xcheck_tb.sv"; do
+    "$bench" "$design"; do
   [ -s "$model" ] || { echo "xcheck: missing $model" >&2; exit 2; }
 done
-mapfile -t rtl < <(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ "${#rtl[@]}" -gt 0 ] || { echo "xcheck: design.json lists no RTL" >&2; exit 2; }
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ "${#rtl[@]}" -gt 0 ] && [ -n "${rtl[0]}" ] || { echo "xcheck: $design lists no RTL" >&2; exit 2; }
+for file in "${rtl[@]}"; do
+  [ -s "$(project_path "$file")" ] || { echo "xcheck: missing $(project_path "$file")" >&2; exit 2; }
+done
 
 # file lists for the rtl with the testbench's clock gate, and for a netlist with the kit's cells
 rtl_list() {
@@ -50,15 +65,15 @@ rtl_list() {
     if [ -n "${replaced:-}" ] && [ "$(basename "$file")" = "$(basename "$replaced")" ]; then
       echo "$replaced"
     else
-      echo "$root/$file"
+      project_path "$file"
     fi
   done
-  printf '%s\n' "${models[@]}" "$root/tb/models/sg13g2_slgcp_1.sv" "$root/tb/xcheck_tb.sv"
+  printf '%s\n' "${models[@]}" "$root/tb/models/sg13g2_slgcp_1.sv" "$bench"
 }
 
 gates_list() {
   echo "+define+FUNCTIONAL"
-  printf '%s\n' "$1" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "${models[@]}" "$root/tb/xcheck_tb.sv"
+  printf '%s\n' "$1" "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "${models[@]}" "$bench"
 }
 
 # one run, 0 on a pass, 1 on a failed check, 2 without a verdict
@@ -131,8 +146,21 @@ open(target, "w").write(text)
 PYTHON
 }
 
+# the listed source of a module
+source_of() {
+  local file
+  for file in "${rtl[@]}"; do
+    if [ "$(basename "$file")" = "$1" ]; then
+      project_path "$file"
+      return 0
+    fi
+  done
+  echo "xcheck: $design lists no $1" >&2
+  return 1
+}
+
 failed=0
-for case in key_valid:rtl/renderer.sv bridge_req:rtl/reg_if.sv netlist:; do
+for case in key_valid:renderer.sv bridge_req:reg_if.sv netlist:; do
   kind=${case%%:*}
   file=${case#*:}
   if [ "$kind" = netlist ]; then
@@ -140,8 +168,9 @@ for case in key_valid:rtl/renderer.sv bridge_req:rtl/reg_if.sv netlist:; do
     gates_list "$work/bad/netlist.v" > "$work/bad_$kind.f"
     mode=gates
   else
-    patch_file "$root/$file" "$work/bad/$(basename "$file")" "$kind" || exit 2
-    replaced=$work/bad/$(basename "$file") rtl_list > "$work/bad_$kind.f"
+    source=$(source_of "$file") || exit 2
+    patch_file "$source" "$work/bad/$file" "$kind" || exit 2
+    replaced=$work/bad/$file rtl_list > "$work/bad_$kind.f"
     mode=rtl
   fi
   status=0
