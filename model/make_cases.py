@@ -52,6 +52,15 @@ EXACT, OR_ZERO, SKIP, EITHER = range(4)
 PROGRAM_BASE = 0x10
 MEMORY_WORDS = 1 << 17
 
+# register bridge runs, with operation codes clear of the A1 stepping's probe (17). clk_core
+# stops at most 16 of its edges after the bridge request, within 200 ns of the group's start,
+# and the access after an rst_ctl_n pulse is launched within 400 ns of the release.
+GIVE_UP = 18
+BRIDGE_STOP = 19
+BRIDGE_STOP_EDGES = 16
+BRIDGE_STOP_LEAD = 200
+BRIDGE_RELAUNCH = 400
+
 
 def operation(code, address=0, argument=0, data=0):
     return code << 56 | (address & 0xFFF) << 44 | (argument & 0xFFF) << 32 | (data & 0xFFFFFFFF)
@@ -504,6 +513,27 @@ class Case:
             else:
                 self.fault("clk_ctl is never stopped")
             self.emit(STOP, argument=DOMAINS[domain], data=delay_ns << 16 | duration_ns)
+        elif kind == "bridge_stop":
+            edges, duration_ns = args
+            if not 1 <= edges <= BRIDGE_STOP_EDGES:
+                self.fault(f"a bridge stop counts 1 to {BRIDGE_STOP_EDGES} clk_core edges")
+            # a local access first, so that an earlier descriptor access's acknowledge has fallen
+            # and the next access raises its bridge request on the second clk_ctl edge
+            last = ([0] + self.program)[-1]
+            if last >> 56 not in (READ, WRITE) or last >> 44 & 0xFFF < 0x200:
+                self.fault("a bridge stop follows a read or write of a register at 0x200 or above")
+            self.stopped_ns += duration_ns
+            self.emit(BRIDGE_STOP, argument=edges, data=duration_ns)
+        elif kind == "give_up":
+            # the given-up access meets a clk_core stop aimed at it and an rst_ctl_n pulse inside
+            # that stop, and the access after it is launched before clk_core runs again
+            stop, reset = ([0, 0] + self.program)[-2:]
+            if stop >> 56 != BRIDGE_STOP or reset >> 56 != RESET or reset >> 32 & 0xFFF != DOMAINS["ctl"]:
+                self.fault("give_up follows a bridge_stop and an rst_ctl_n reset")
+            delay_ns, duration_ns = reset >> 16 & 0xFFFF, reset & 0xFFFF
+            if delay_ns < BRIDGE_STOP_LEAD or delay_ns + duration_ns + BRIDGE_RELAUNCH > stop & 0xFFFFFFFF:
+                self.fault("the rst_ctl_n pulse must start after clk_core stops and end well before it runs again")
+            self.emit(GIVE_UP)
         elif kind == "after_reset":
             self.core_held = 0
             self.reset_fresh = True

@@ -32,6 +32,10 @@ module trough_msk_tb;
   localparam int DOMAIN_PIX = 1;
   localparam int DOMAIN_CTL = 2;
 
+  // register bridge runs
+  localparam int OP_GIVE_UP = 18;
+  localparam int OP_BRIDGE_STOP = 19;
+
   localparam real CTL_PERIOD_NS = 20.0;
 
   // clocks and resets
@@ -187,6 +191,7 @@ module trough_msk_tb;
   // register master
   logic        outstanding;
   logic        drive_now;
+  logic        give_up_next;
   int          hold_extra;
   logic [31:0] read_mask;
 
@@ -198,6 +203,36 @@ module trough_msk_tb;
 
   // lanes going idle, then the longest run
   localparam int  RUN_CYCLES = 656 + 39400;
+
+  // clk_core stop aimed at the register bridge
+  real ctl_reset_fell;
+  real ctl_reset_rose;
+
+  always @(negedge rst_ctl_n) begin
+    ctl_reset_fell = $realtime;
+  end
+
+  always @(posedge rst_ctl_n) begin
+    ctl_reset_rose = $realtime;
+  end
+
+  // the clock stops after the given clk_core edge, counted from the clk_ctl edge that raises
+  // the next access's bridge request, the second that samples its reg_req high. the run fails
+  // unless an rst_ctl_n pulse and the launch of the access after it lie inside the stop.
+  task automatic stop_at_bridge(input int core_edges, input real duration_ns);
+    real stopped_at;
+    wait (reg_req === 1'b1);
+    repeat (2) @(posedge clk_ctl);
+    repeat (core_edges) @(posedge clk_core);
+    set_stopped(DOMAIN_CORE, 1'b1);
+    stopped_at = $realtime;
+    #(duration_ns);
+    if (!(ctl_reset_fell > stopped_at && ctl_reset_rose > ctl_reset_fell
+          && $realtime - ctl_reset_rose >= SETTLE_NS && reg_req === 1'b1)) begin
+      fail("the clk_core stop of a bridge run does not span an rst_ctl_n pulse and the next access");
+    end
+    set_stopped(DOMAIN_CORE, 1'b0);
+  endtask
 
   int   ctl_edges;
   int   idle_limit;
@@ -274,7 +309,10 @@ module trough_msk_tb;
     real raised_at;
     logic ctl_settled;
     logic core_settled;
+    logic give_up;
     rdata = '0;
+    give_up = give_up_next;
+    give_up_next = 1'b0;
     if (!drive_now) begin
       @(negedge clk_ctl);
     end
@@ -293,11 +331,17 @@ module trough_msk_tb;
     ctl_settled = rst_ctl_n && ($realtime - calm_since[DOMAIN_CTL] >= SETTLE_NS);
     core_settled = rst_core_n && !core_stopped && ($realtime - calm_since[DOMAIN_CORE] >= SETTLE_NS);
     calm_broken = '0;
-    // an access cut by rst_ctl_n starts afresh after the release
+    // an access cut by rst_ctl_n starts afresh after the release, unless it is to be given up
     forever begin
       @(negedge clk_ctl);
       if (reg_ack === 1'b1) begin
+        if (give_up) begin
+          fail($sformatf("access to 0x%03h acknowledged before the rst_ctl_n pulse that was to cut it", address));
+        end
         rdata = reg_rdata;
+        break;
+      end
+      if (give_up && !rst_ctl_n) begin
         break;
       end
       if (rst_ctl_n) begin
@@ -308,6 +352,12 @@ module trough_msk_tb;
       end
     end
     outstanding = 1'b0;
+    if (give_up) begin
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      accesses_untimed++;
+      return;
+    end
 
     if (write && address == 12'h800 && data[0]) begin
       hold_written = 1'b1;
@@ -547,9 +597,9 @@ module trough_msk_tb;
     logic [31:0] rdata;
     int pc;
 
-    rst_core_n = 1'b0;
-    rst_pix_n = 1'b0;
-    rst_ctl_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_pix_n = 1'b1;
+    rst_ctl_n = 1'b1;
     vid_frame = 1'b0;
     vid_line_start = 1'b0;
     vid_line = '0;
@@ -568,6 +618,9 @@ module trough_msk_tb;
     pix_stopped = 1'b0;
     outstanding = 1'b0;
     drive_now = 1'b0;
+    give_up_next = 1'b0;
+    ctl_reset_fell = 0.0;
+    ctl_reset_rose = 0.0;
     hold_extra = 0;
     read_mask = '1;
     local_worst = 0;
@@ -617,7 +670,14 @@ module trough_msk_tb;
     join_none
 
     // power-up reset
-    #97.3;
+    // the reset pins fall only after the clocks have run, so that each reset synchronizer
+    // drives a falling edge into its domain. registers on a clock that is gated off during
+    // the reset are cleared by that edge alone, and from a random start there may be none.
+    #47.7;
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    #49.6;
     rst_core_n = 1'b1;
     #46.1;
     rst_pix_n = 1'b1;
@@ -750,6 +810,16 @@ module trough_msk_tb;
           duration_ns = real'(data[15:0]);
           fork
             stop_clock(domain, delay_ns, duration_ns);
+          join_none
+        end
+        OP_GIVE_UP: give_up_next = 1'b1;
+        OP_BRIDGE_STOP: begin
+          int core_edges;
+          real duration_ns;
+          core_edges = argument;
+          duration_ns = real'(data);
+          fork
+            stop_at_bridge(core_edges, duration_ns);
           join_none
         end
         default: fail($sformatf("unknown operation %0d", code));
