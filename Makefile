@@ -51,6 +51,9 @@ ci: gpl check_test a1_src
 	signoff run signoff/$(DESIGN).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
+	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start scripts/random_start.sh design.json
+	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_self scripts/random_start.sh --self-test design.json
+	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_a1 scripts/random_start.sh $(A1_DIR)/design.json
 	$(MAKE) --no-print-directory msk16_ci_derivative
 
 # own checks beside the sign-off command

@@ -37,3 +37,8 @@ export SCAN_CHAIN_CLOCKS = clk_core clk_core clk_core clk_core clk_pix clk_pix c
 # placement
 # every macro's capture flops stand beside its data-out pins through global placement
 export CAPTURE_AT_PINS = 1
+
+# The flattener spreads along the north strip, and placement by wire length alone left its
+# sequencer's gates on wires of 0.1 to 0.16 pF, 1.76 ns short of clk_core before the tree.
+# Placement driven by timing keeps those wires short.
+export GPL_TIMING_DRIVEN = 1

@@ -3,7 +3,8 @@
 
 MSK16_DIR     := $(BUILD)/msk16
 MSK16_SRC     := $(MSK16_DIR)/src
-MSK16_PATCHES := msk16/four_lanes.patch msk16/scan_chains.patch msk16/miss_register.patch msk16/crossing_stage.patch
+MSK16_PATCHES := msk16/four_lanes.patch msk16/scan_chains.patch msk16/miss_register.patch msk16/crossing_stage.patch \
+                 msk16/boxes16.patch msk16/identification.patch
 MSK16_SDC      = $(abspath $(MSK16_SRC))/constraints/trough_msk.sdc
 MSK16_FILES    = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 
@@ -40,6 +41,7 @@ ci_derivative: gpl check_test check_scan_clocks check_scan_clocks_self_test chec
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
 	signoff run signoff/$(DESIGN).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
+	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start scripts/random_start.sh $(BUILD)/design.json
 
 # the derivative's whole sign-off and its own checks, run as make msk16_signoff_derivative
 signoff_derivative: gds views

@@ -31,3 +31,9 @@ a1-trial,2026-12-21,2593fc8+,signoff,3,63878,57.0,-2.206,,,-51.170,0.069,0,0,110
 a1-eco,2026-12-21,58601c9,final,3,63868,57.0,0.996,1.592,3.787,0.000,0.054,0,0,1106080,a1_eco.rst
 release-A0,2026-12-21,5e3deb1,signoff,3,63868,57.0,0.935,,,0.000,0.069,0,0,1106080,release.rst
 release-A1,2026-12-21,5e3deb1,signoff,3,63868,57.0,0.935,,,0.000,0.069,0,0,1106080,release.rst
+d16-trial-1,2026-12-22,e0ff847+,place,4,76072,55.6,-1.028,0.824,0.965,-6.375,-0.303,,,1354952,msk16_floorplan.rst
+d16-trial-2,2026-12-22,e0ff847+,place,4,76191,55.6,-0.440,0.572,3.737,-13.132,-0.276,,,1357053,msk16_floorplan.rst
+d16-trial-3,2026-12-22,e0ff847+,place,4,,55.6,-0.330,1.016,2.270,,-0.299,1,,,msk16_floorplan.rst
+d16-trial-4,2026-12-22,e0ff847+,place,4,75837,56.0,-0.416,0.911,4.395,,-0.276,,,1354098,msk16_floorplan.rst
+d16-trial-5,2026-12-22,e0ff847+,place,4,76405,56.4,-0.375,0.902,3.042,,-0.271,4,,1370137,msk16_floorplan.rst
+d16-trial-6,2026-12-22,e0ff847+,grt,4,79652,57.1,0.881,1.691,4.061,0.000,0.100,0,,1402698,msk16_floorplan.rst
