@@ -12,7 +12,9 @@ metal-only change that R4 prepared has since been made as the A1 stepping
 (Trough-MSK block plan, A1 stepping). Its plan was reviewed a third time, from
 the requirements, the block plan and the interface alone (F1 to F13). The
 cases that were worked through while A1 was planned are listed with that
-review (T1 to T5).
+review (T1 to T5). The derivative trough_msk16 was reviewed before its work
+began (D1 to D5) and again from its specification (R16-1 to R16-18), and both
+reviews are in the section Fourth review: trough_msk16.
 
 Serious findings would have given a wrong key, a lost or false status event,
 or a block that cannot be built or changed as planned. Minor findings are
@@ -500,3 +502,319 @@ Findings
        the new flop-to-flop paths to be met without a hold buffer.
      - Hold of the spare flops' data pins in the endpoint report (Run
        record "A1 metal-only change").
+
+Fourth review: trough_msk16
+===========================
+
+The derivative was reviewed twice. The planning review (D1 to D5) came before
+any work on it and uses the scale of the first two reviews. The review of
+its specification (R16-1 to R16-18) worked nine cases through the
+requirements, the block plan with its section Derivative trough_msk16 and
+the interface, and uses serious, medium and minor. Its fixes are carried by
+the block plan (Trough-MSK block plan, Derivative trough_msk16) and the
+interface (Trough-MSK interface), except where a row says otherwise.
+
+Testbench runs named here are those of the derivative's testbench, which is
+A1's with the derivative's patches applied and runs 16 boxes, in the
+derivative's sign-off run d16-signoff. The trial runs d16-trial-1 to
+d16-trial-6 are recorded in Run record "trough_msk16 floorplan and placed
+timing".
+
+Planning review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - Lane channels of 125 um cannot carry a lane's nets. At 120 um the
+       router counted 561 nets leaving one channel across 447 tracks, which
+       puts the floor at about 151 um.
+     - serious
+     - The channels stay at 160 um. The descriptor moves to the north end of
+       the east column, and the flattener takes the north strip, the bus
+       channel and the east column's north end (Trough-MSK block plan,
+       Derivative trough_msk16, Floorplan).
+     - d16-trial-1, the first placement, and d16-trial-6, the global route
+       without overflow. No picture of the derivative's placement is kept.
+   * - D2
+     - The clk_pix shortfall of the lane count's trials (+1.011, -2.313 and
+       -2.606 ns at 3, 4 and 5 lanes) was put down to the renderer's fold,
+       but the jump coincides with scan_out[4] clocked by clk_core behind a
+       clk_pix chain.
+     - minor
+     - The scan port clocks follow the chains first (derivative patch scan
+       chains), and only the worst clk_pix paths after that decide on a fold
+       stage. None was needed.
+     - d16-trial-1 to d16-trial-6: clk_pix at +0.572 ns or better at
+       placement with the corrected ports. check_scan_clocks, with its
+       self-test, compares the constraints' list with the flow settings and
+       the stitched chains.
+   * - D3
+     - The north end of the floorplan was described three ways.
+     - minor
+     - The derivative's section states where A0 places the descriptor and
+       the flattener, replaces the older four-lane figures and describes the
+       derivative's north end alone, in die coordinates.
+     - The layout check with DESC_COLUMN=east holds the derivative's macro
+       placement, descriptor included, at global placement in CI and on the
+       final layout.
+   * - D4
+     - Two different blocks would have carried the name trough_msk.
+     - minor
+     - Every view of the derivative is named trough_msk16, the top module
+       and its file included.
+     - check_views, with its self-test, reads the hand-off views of
+       trough_msk16 back under that name (Trough-MSK integration,
+       trough_msk16).
+   * - D5
+     - The outline was to be fixed at the first full pass, while a fold
+       stage could still change the RTL.
+     - minor
+     - The derivative's RTL changes are settled from placement runs before
+       its RTL freeze, and the outline is fixed at that freeze as a die-area
+       goal of its sign-off.
+     - The derivative's sign-off run d16-signoff with the die-area goal.
+
+Review of the derivative's specification
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R16-1
+     - Change 1 still awaits the switcher software group's approval, yet
+       the derivative builds it into a new mask set and has no way back. A
+       withdrawal would also let crossings at column 1920 or beyond count
+       toward sorter_overflow.
+     - serious
+     - Open. The approval has not been given, and the derivative carries
+       change 1 as A1 does. No variant without it is built, and no
+       identification bit tells software which rule a part follows. The
+       block plan states that the approval is open (Sources and name).
+     - right_edge covers change 1 as built. The variant without it has no
+       run.
+   * - R16-2
+     - The identification register was missing from the derivative's patch
+       list, so A1's sources with the listed patches read 0 at 0x804. The
+       box count was not tied to LANES, a metal stepping could not change
+       the revision code, and the plan cited an interface section Registers
+       that does not exist.
+     - medium
+     - The patch table lists the identification register and the bench at
+       16 boxes. reg_if forms the box count as 4 x LANES. The block plan
+       says how a metal stepping changes the revision code with the reg_if
+       spare cluster, and cites the interface's Register map. The tie cells
+       that the review proposed for the revision bits were not added.
+     - reg_port reads 0x804 before and after a write to it, reset_ctl reads
+       it in the first clk_ctl cycle after a release, and A1's reg_port
+       still reads 0 there. No netlist check covers the revision bits.
+   * - R16-3
+     - Case C3. Line cycles at 16 boxes were not shown and the queue depth
+       was stated nowhere. The miss register holds a missing chord's entry a
+       cycle longer, so reading might pause even in a box whose chords all
+       miss.
+     - medium (the review could not decide)
+     - The block plan gives the queue depth of 12, the rule that a read is
+       issued while at most 10 entries are reserved, the 8 entries that a
+       box whose chords all miss holds at one read a cycle, and the cycles
+       of a box. Such a box never pauses, so the queue was not deepened.
+     - workload: FIGURE line_cycles 309 (A1 305) against the goal of 656.
+       frame_wrap runs lines of 12 crossings a box against the same limit.
+       No run times a box whose chords all miss on its own, and its 70
+       cycles follow from the RTL.
+   * - R16-4
+     - Case C5. Key latency at 16 boxes was not shown. The fold is a third
+       deeper than at 12 boxes within the same budget, and no clk_pix figure
+       was given.
+     - medium
+     - The block plan gives the fold's stages, one register between lanes
+       and LANES - 1 in all, so the latency grows by one clock a lane, 5 at
+       three lanes and 6 at four. No fold stage was added.
+     - workload: FIGURE key_latency 6 against the goal of 8, with every
+       combine operation. clk_pix at placement in d16-trial-1 to
+       d16-trial-6, and after the clock tree in d16-signoff.
+   * - R16-5
+     - No clk_core figure was given after the crossing position stage, the
+       sorter loop's reserve was not restated, and the note on the clk_pix
+       scan ports read like a gap in the functional constraints, since the
+       clocks are asynchronous and scan_en is 0.
+     - medium
+     - The block plan gives the placed slack of each clock in a table and
+       keeps the sorter loop's reserve of 1.0 ns. It explains the scan
+       ports. scan_out is driven straight from the last flop of its chain,
+       and the constraints declare no clock groups but bound each crossing
+       with its own exception, so a port on the wrong clock is a timed path
+       between two clocks in the functional mode too. The scan ports stay
+       timed in both modes for that reason.
+     - d16-trial-1 to d16-trial-6, and the timing of d16-signoff.
+       check_scan_clocks holds the ports' clocks to the chains.
+   * - R16-6
+     - Case C8. The interface had no scan chain map and said that the
+       derivative has A1's ports, although chain 4 moves from clk_core to
+       clk_pix. It also said that scan ports have no budget, while the plan
+       constrains them by their chain's clock. Chain lengths were given as
+       "about" against the limit of 2,000.
+     - medium
+     - The interface section trough_msk16 lists every chain with its clock
+       and length, and its Ports section gives the scan port budget, a fifth
+       of the chain clock's period on each side. The block plan gives the
+       exact counts of the frozen RTL, patches and spare flops included.
+     - The layout check holds each chain's clock and length (at most
+       2,000). The scan shift check runs through all 8 chains of the final
+       netlist. check_scan_clocks compares the lists.
+   * - R16-7
+     - The band arithmetic did not add up. Positions mixed die and core
+       coordinates, the gap between back-to-back banks came out at 1.24 or
+       2.16 um against A0's stated 6 um keep-out, and no macro sizes were
+       given.
+     - medium
+     - The block plan gives the macro sizes, every position in die
+       coordinates and the band in whole rows: a channel of 160.94 um and
+       2.18 um between back-to-back banks, a 2 um keep-out rounded up, with
+       a 6 um halo around every macro. A0's floorplan section now states the
+       same 2.18 um gap, which A0's layout has as well.
+     - The layout check on the derivative's placed and final layouts:
+       channel within 4 um of 160 um, 2 to 10 um between back-to-back
+       banks, no cell within 6 um of a macro. DRC at the macro edges in
+       d16-signoff.
+   * - R16-8
+     - The descriptor's pins seemed to face away from the logic that drives
+       them, and no place was given for the bridge, the port logic and the
+       flattener's read stage. A_MEN and A_WEN need up to 0.97 ns of setup
+       and must come straight from flops.
+     - medium
+     - The block plan states that the descriptor faces south into the east
+       column's north end, where placement puts the flattener's descriptor
+       port, the clk_core side of the bridge and reg_if. No placement region
+       was added.
+     - d16-trial-6: descriptor read paths at +1.420 ns at placement, with
+       the capture flops within 32 um of their pins. Setup of A_MEN and
+       A_WEN after routing in d16-signoff.
+   * - R16-9
+     - The flattener's write bus "may cross the span buffers on Metal5",
+       where the supply stripes run, and neither the bus width nor the free
+       tracks were given.
+     - minor
+     - The block plan gives the bus (99 nets), takes it down the 170 um bus
+       channel to the banks and drops the crossing of the span buffers. No
+       Metal5 track count over a span buffer is given.
+     - d16-trial-6: global route without overflow, tightest area at 88%.
+       Detailed routing DRC in d16-signoff.
+   * - R16-10
+     - The plan spoke of 13 macro clock pins, where the 13 macros have 17,
+       four of them on clk_pix, and gave no insertion delay.
+     - minor
+     - The block plan names the 17 pins, 13 on clk_core and the 4 span
+       buffer port-B pins on clk_pix, each joined up to 0.5 ns ahead of its
+       clock's registers, and refers to the insertion delays of the
+       integration notes.
+     - Clock insertion delays of the derivative's hand-off (Trough-MSK
+       integration, trough_msk16). Hold at the fast corner in d16-signoff.
+   * - R16-11
+     - Case C6. Software written for A1 leaves boxes 12 to 15 random on
+       trough_msk16, and they are flattened and keyed. A random intersect or
+       subtract can blank the whole key. The interface read as if such
+       software need not write them.
+     - medium
+     - The interface says that such software does not write them, so
+       trough_msk16 keys random boxes, and that software must read 0x804
+       and load all 16 boxes. The hazard stays open for software written
+       for A0 or A1, because no guard in the block, such as a box limit that
+       resets to 12, was added.
+     - power_up loads all 16 boxes before it clears flatten_hold. No run
+       starts the derivative with A1's load sequence.
+   * - R16-12
+     - Case C4. The reset value of the flatten_hold synchronizer in clk_core
+       was not stated, and "hold_taken reads 1 during rst_core_n since no
+       run can be active" clashed with the definition of hold_taken when
+       flatten_hold is 0.
+     - medium (inherited, the review could not decide)
+     - The interface states that u_flattener.u_hold_sync resets to 1, so
+       hold_taken reads 1 during the reset by its definition. The
+       synchronizer takes flatten_hold on the fourth clk_core edge after the
+       pin rises, and a frame start, also one from a vid_frame during the
+       reset, can start a run only from the sixth, so it always meets the
+       synchronized value.
+     - reset_core: rst_core_n during a run and in the blanking, with the
+       keys checked until the next run. No run places a frame start in the
+       first clk_core cycles after the release.
+   * - R16-13
+     - Case C1. The first access after a release took "a few cycles" more,
+       which no test can check, and the start edge of a reg_req held across
+       the release was not defined.
+     - minor (inherited)
+     - The interface defines the start edge (the third clk_ctl edge after
+       rst_ctl_n rises) and bounds the first access after each release at
+       the specified clocks: 1 cycle for a register at 0x200 or above, 8, 9
+       or 11 for the descriptor window, and 6 from the first clk_ctl edge
+       for a descriptor access that waited through rst_core_n.
+     - reset_core, reset_pix and reset_ctl make accesses in the first
+       clk_ctl cycle after each release and check their data. The testbench
+       does not time accesses within 16 clk_ctl cycles of a reset, so these
+       bounds are derived from the RTL and no run checks them.
+   * - R16-14
+     - The run length at 16 boxes was not shown, only its budget of 18.9
+       cycles a chord.
+     - medium
+     - The block plan says how the run at 16 boxes is checked. The reference
+       model expects a run's chords on every line requested 20 strobes after
+       its frame start or later, so frame_wrap fails when a run takes longer.
+       No run prints the run length, which stays unmeasured.
+     - frame_wrap, with 16 boxes on line 21 across two frame wraps, and the
+       status reads of workload and frame_wrap with flatten_overrun clear.
+   * - R16-15
+     - The requirements ask for no derivative and say that the repository
+       holds one design. The derivative's targets are A0's with no customer
+       source, and where its sources and limits are kept was not stated.
+     - medium (the review could not decide)
+     - The block plan states that the derivative is signed off against the
+       locked limits of trough_msk16, which are A0's, with the outline as a
+       die-area goal, and what the requirements say. The customer's
+       confirmation that the derivative is wanted with A0's targets stays
+       open, because it has not been obtained.
+     - d16-signoff against the locked limits of trough_msk16.
+   * - R16-16
+     - A chip team would not find the hand-off list, a power estimate, the
+       strap pitch, the supply pins or the share of the IR limit between
+       block and chip.
+     - minor
+     - The block plan refers to the integration notes (Trough-MSK
+       integration, trough_msk16), which give the hand-off views, the
+       straps and supply pins, the insertion delays, the flow's power
+       estimate and its IR figures. The derivative's IR share is settled
+       only with its sign-off figure, and power from the sustained
+       workload's activity is not measured.
+     - check_views on the hand-off views. Static IR drop in d16-signoff.
+   * - R16-17
+     - The figures at the freeze did not say whether both RTL patches were
+       included, nor whether the freeze came before or after them.
+     - minor
+     - The block plan states the order: patches from the placement runs,
+       then the RTL freeze, then the outline. It gives the chain counts of
+       the frozen RTL.
+     - The utilization check on the final layout of the frozen RTL, and
+       d16-signoff.
+   * - R16-18
+     - Status bit 5 was labelled "A1 only", the interface did not say that
+       line_cycles_max reads higher than on A1, and software cannot set bit
+       5 on silicon.
+     - minor
+     - The status table labels bit 5 "A1 and trough_msk16", and the
+       interface section trough_msk16 says that line_cycles_max reads one
+       cycle a box higher than on A1. Bit 5 is covered by fault injection
+       in simulation only.
+     - status_events, with fault words in a box of every lane and the
+       overflow probes. No scan pattern is aimed at the overflow logic.

@@ -8,7 +8,8 @@ asynchronous clocks. It comes in two steppings, A0 and A1. A1 is a metal-only
 change of A0, so both have the same outline, pins, base layers and clock tree.
 Ports, registers and the behaviour at the pins are specified in the interface
 (Trough-MSK interface), and the design in the block plan (Trough-MSK block
-plan).
+plan). The derivative trough_msk16 is a separate block with 16 boxes, given
+in the section trough_msk16.
 
 Pins and supply
 ===============
@@ -314,6 +315,184 @@ that no driver is counted into the arcs. The constraint files are written as
 the timer took them at all three corners with their parasitics, and each is
 read back alone at every corner and must give the same clocks, exceptions and
 port delays.
+
+trough_msk16
+============
+
+trough_msk16 is A1 built at four lanes. It is a block of its own, with its
+own floorplan and mask set, and keys 16 boxes with 13 SRAM macros inside.
+Ports, clocks, modes, port budgets, resets and the register port are A1's,
+with an identification register added. The behaviour at column 1920 and in
+status bit 5 is also A1's, built here as ordinary logic. The design is given
+in the block plan (Trough-MSK block plan, Derivative trough_msk16) and the
+differences for software in the interface (Trough-MSK interface,
+trough_msk16). The figures below come from the derivative's flow build of
+2026-12-22 02:04 and the hand-off written from it.
+
+Outline, pins and supply
+------------------------
+
+===============  ==================================================
+die              2642.40 x 1761.48 um (4.655 mm2)
+core             2622.24 x 1738.80 um, from (10.08, 11.34) um
+signal pins      157 (81 north, 20 south, 56 east)
+supply pins      VDD and VSS, the TopMetal2 and TopMetal1 straps
+===============  ==================================================
+
+The pins keep A0's edges and layers. The spans below are the pin centres
+along each edge in the final layout, measured from the die's lower left
+corner.
+
+=====  ======  =============================================  ===================
+edge   layer   pins                                           span
+=====  ======  =============================================  ===================
+north  Metal2  reg_req, reg_write, reg_addr, reg_wdata,       x = 2409 to 2486 um
+               reg_ack, reg_rdata, clk_ctl, rst_ctl_n
+south  Metal2  clk_core, rst_core_n, scan_en, scan_mode,      x = 819 to 1691 um
+               scan_in, scan_out
+east   Metal3  vid_frame, vid_line_start, vid_line,           y = 121 to 1533 um
+               key_data, key_valid, clk_pix, rst_pix_n
+=====  ======  =============================================  ===================
+
+The descriptor SRAM sits at the north end of the east column (x = 1791.84 to
+2388.32 um), and the north pins lie east of it, above the register interface.
+The clocks enter at clk_core on the south edge (x = 1629.60 um), clk_ctl on
+the north edge (x = 2409.12 um) and clk_pix on the east edge
+(y = 775.74 um).
+
+The supply grid is A0's, drawn over the larger core:
+
+* TopMetal2: horizontal straps 2.2 um wide across the core, each net every
+  75.6 um, 23 for VDD (y = 62.74 to 1725.94 um) and 23 for VSS
+  (y = 24.94 to 1688.14 um).
+* TopMetal1: vertical straps of the same width and pitch, 35 for VSS and 36
+  for VDD. The last VDD strap stands at the core's east edge
+  (x = 2631.88 um), 46.34 um from its neighbour.
+* Metal5: horizontal stripes 2.2 um wide across every SRAM, each net every
+  20 um (82 for each net), joining the SRAM supply pins to TopMetal1.
+
+The chip's grid connects to the TopMetal2 straps, and the abstract obstructs
+the whole outline from Metal1 to TopMetal2, as for A0.
+
+Clock insertion delay
+---------------------
+
+The insertion delay runs from the clock pin to the clock pin of each sink
+(rising edge, ns). It was measured on the final database, each corner in a
+session of its own, with the hand-off's parasitics (rcmax at the slow corner,
+rcmin at the fast corner) and the func constraints without their OCV
+derating. The registers include the spare flops, and clk_ctl reaches no SRAM.
+
+========  ========================  =====  =====  ==============  =====  ==============
+clock     sinks                     count  slow   slow            fast   fast
+                                           mean   min to max      mean   min to max
+========  ========================  =====  =====  ==============  =====  ==============
+clk_core  registers                 7,395  1.938  1.874 to 2.145  0.901  0.848 to 0.942
+clk_core  SRAM clock pins (port A)  13     1.551  1.403 to 1.676  0.717  0.659 to 0.750
+clk_pix   registers                 4,534  1.731  1.641 to 1.997  0.722  0.678 to 0.801
+clk_pix   span buffer port B        4      1.366  1.272 to 1.424  0.556  0.515 to 0.577
+clk_ctl   registers                 211    0.727  0.723 to 0.734  0.317  0.313 to 0.322
+========  ========================  =====  =====  ==============  =====  ==============
+
+On average the SRAM clock pins lead their clock's registers by about 0.4 ns
+at the slow corner and 0.2 ns at the fast corner, for hold at the macros.
+These figures have another basis than A0's (Clocks, Insertion delay), which
+come from the flow's record with nominal extraction and the constraints'
+derating, so the two tables cannot be compared line by line. No typical
+corner was measured.
+
+IR drop
+-------
+
+The flow's final report script, run on the layout of the same build (slow
+corner at 1.08 V, default switching activity, 78.5 mW), gives a static drop
+of 0.53% (5.77 mV) on VDD and 0.29% (3.16 mV) on VSS. On VDD this is above
+the block share of 0.5% proposed for A0 (IR drop), where the same estimate
+gave 0.40% at 59.8 mW. The share for the derivative must therefore be settled
+with its sign-off figure.
+
+**Sign-off figure, to be filled in: static drop of trough_msk16 at the
+typical corner at the sign-off workload, with its run.**
+
+Scan chains and spare cells
+---------------------------
+
+The derivative has four clk_core chains and three clk_pix chains, where A0
+has five and two. The chains are read from the final database.
+
+=======  ========  ================
+chain    clock     flops
+=======  ========  ================
+0 to 2   clk_core  1,849 each
+3        clk_core  1,848
+4, 5     clk_pix   1,512 each
+6        clk_pix   1,510
+7        clk_ctl   211
+=======  ========  ================
+
+The layout holds 678 spare cells, all unused. Every spare flop is on a clock
+tree and a scan chain, which the spare map records.
+
+Hand-off views
+--------------
+
+``make msk16_handoff`` writes the views into
+``build/msk16/handoff/trough_msk16``. They are made as A0's (Hand-off views),
+from the derivative's own final layout and its own constraints, and every
+name starts with trough_msk16.
+
+==============================  ==============================================
+file                            view
+==============================  ==============================================
+``trough_msk16.gds``            final layout
+``trough_msk16.odb``            final database
+``trough_msk16.lef``            abstract
+``trough_msk16.v``              netlist without fill cells
+``trough_msk16_pg.v``           the same netlist with supply connections
+``trough_msk16_slow.lib``       slow corner with rcmax parasitics
+``trough_msk16_typ.lib``        typical corner with rcnom parasitics
+``trough_msk16_fast.lib``       fast corner with rcmin parasitics
+``trough_msk16_rcnom.spef``     extraction with the kit's nominal rules
+``trough_msk16_rcmax.spef``     rcnom with every capacitance scaled by 1.12
+``trough_msk16_rcmin.spef``     rcnom with every capacitance scaled by 0.88
+``trough_msk16_func.sdc``       constraints of mode func
+``trough_msk16_shift.sdc``      constraints of mode shift
+``trough_msk16_spares.csv``     every spare cell with its master, place,
+                                clock, scan chain and position, all unused
+==============================  ==============================================
+
+``make msk16_check_views`` reads the views back. The LEF macro, the Liberty
+cell, the GDS top cell, the top module of both netlists, the design of the
+SPEF files and the current design of both constraint files must each be
+trough_msk16. The LEF size must equal the die, the LEF pins must match the
+netlists' ports and the Liberty pins, the database must be the final one, and
+the spare map must list every spare cell of the netlist as unused. The views
+of the build above passed.
+
+Differences from A0
+-------------------
+
+=========================  ========================  ========================
+item                       A0 and A1                 trough_msk16
+=========================  ========================  ========================
+name of every view         trough_msk                trough_msk16
+die                        2336.16 x 1557.36 um      2642.40 x 1761.48 um
+boxes                      12                        16
+SRAM macros                10                        13 (8 chord banks,
+                                                     4 span buffers,
+                                                     descriptor)
+north pins                 x = 1585 to 1684 um       x = 2409 to 2486 um
+identification (0x804)     reserved, reads 0         reads 0x00000110
+scan chains (clk_core,     5, 2, 1                   4, 3, 1
+clk_pix, clk_ctl)
+spare cells                582, 60 used in A1        678, all unused
+power, flow estimate       59.8 mW (run full-2)      78.5 mW
+=========================  ========================  ========================
+
+The chip can tell the derivative from A0 and A1 by reading the
+identification register, which is a constant. The derivative is a new
+layout, so no metal-only relation to A0 or A1 holds, and the chip's fill over
+it must be generated for its own layout (Metal fill).
 
 Open points
 ===========

@@ -16,6 +16,9 @@ two points: status bit 5 shows a sorter overflow, and crossings at column 1920
 or beyond are dropped, which changes the key at the right edge of the picture.
 The text marks what holds for A1 only. Everything else holds for both.
 
+The derivative trough_msk16 is A1 with four lanes. Its differences for
+software are given in the section trough_msk16 at the end.
+
 Ports
 =====
 
@@ -55,8 +58,12 @@ setup time that the receiver needs before the next clock edge, and the
 receiver's hold requirement is 0. With the setup uncertainty of each clock
 taken off, 7.063 ns are left from a vid_* pin to its register, 7.663 ns from
 the clk_pix edge to the key_* pins, and 9.4 ns for each reg_* path, clock
-insertion delay included. Reset and scan ports have no budget. Every port is
-constrained with an sg13g2_buf_4 driver and a 10 fF load.
+insertion delay included. Reset ports are asynchronous and have no budget.
+Each scan port is timed against the clock of its chain, with a fifth of that
+clock's period outside the block as its input or output budget, in both modes
+(1.504 ns on clk_core, 2.694 ns on clk_pix and 4.0 ns on clk_ctl in func,
+8.0 ns in shift). Every port is constrained with an sg13g2_buf_4 driver and a
+10 fF load.
 
 Resets and test modes
 ---------------------
@@ -230,8 +237,71 @@ run active and restarted by a frame start   8   11
 
 These latencies hold for an access that starts with rst_ctl_n released, and
 for a descriptor access also with rst_core_n released and clk_core running.
-After a release, the reset synchronizers and the synchronizer of the bridge
-acknowledge add a few cycles to the first accesses.
+
+After rst_ctl_n rises, the first clk_ctl edge that samples reg_req is the
+third rising edge, the first after the domain has left reset. A reg_req held
+high through the reset starts its access on that edge. The acknowledge
+synchronizer of the bridge resets to 1, so a descriptor access that starts
+there is launched one cycle later than usual, which the allowance for a
+falling acknowledge in the bound covers at 7.518 ns. After rst_core_n rises,
+the request synchronizer on the core side of the bridge first samples a
+request that waited through the reset on the third clk_core edge. With
+clk_core running at 7.518 ns, the first access after each release is
+acknowledged within these cycles:
+
+==========  ================================  ==============================
+release     first access                      clk_ctl cycles
+==========  ================================  ==============================
+rst_ctl_n   register at 0x200 or above        exactly 1
+rst_ctl_n   descriptor window                 8, 9 or 11, as in the table
+                                              above
+rst_core_n  descriptor window, reg_req first  8, 9 or 11, as in the table
+            sampled after the pin rises       above
+rst_core_n  descriptor window, waiting        6, counted from the first
+            through the reset                 clk_ctl edge after the pin
+                                              rises
+==========  ================================  ==============================
+
+The rst_ctl_n bound for the descriptor window assumes that the pulse cut no
+descriptor access that clk_core is still performing. clk_core finishes such
+an access first (Reset of the control domain during an access), which adds
+the rest of it to the latency of the first access, and no bound is given for
+that case.
+
+Reset of the control domain during an access
+--------------------------------------------
+
+rst_ctl_n clears the clk_ctl side of the register bridge at once, while a
+descriptor access that has already been passed to clk_core goes on there. With
+clk_core running, the core side sees the request fall, finishes the access
+without an acknowledge and takes the next access only after that.
+
+If clk_core is stopped across the pulse, the core side cannot see the request
+fall. A master that keeps reg_req high is not affected, because the access that
+starts afresh after the release is the same one. A master that gives up the
+access during the pulse and starts another descriptor access after the release
+has that access launched while clk_core is still stopped. Once clk_core runs
+again, the outcome depends on how far the core side had taken the given-up
+access:
+
+===============================  =========  ==========================================
+core side when clk_core stopped  given-up   next descriptor access
+                                 access
+===============================  =========  ==========================================
+request not yet taken            lost       performed and acknowledged as usual
+request taken, not acknowledged  performed  acknowledged but not performed. A write is
+                                            lost, and a read returns the data of the
+                                            last descriptor read before it.
+acknowledge raised               performed  launched only once clk_core runs, then
+                                            performed as usual
+===============================  =========  ==========================================
+
+Every later access is performed as usual. If no other access has been launched
+by the time clk_core runs again, the given-up access is either lost or
+performed without an acknowledge. Software that can give up an access at
+rst_ctl_n while clk_core may be stopped must therefore repeat that access,
+with the same address and data, as its first descriptor access after the
+release.
 
 Register map
 ============
@@ -247,8 +317,12 @@ address       register           access  reset value  reset by
 0x801         status             RO, RC  0x00000000   rst_ctl_n
 0x802         frame_count        RO      0x00000000   rst_ctl_n
 0x803         line_cycles        RC      0x00000000   rst_ctl_n
-0x804-0xFFF   reserved           RO      0x00000000
+0x804         identification     RO      0x00000110   none
+0x805-0xFFF   reserved           RO      0x00000000
 ============  =================  ======  ===========  ===========
+
+The identification register exists in trough_msk16 only. In A0 and A1,
+0x804 is reserved and reads 0.
 
 ======  =============================================================
 access  meaning
@@ -329,11 +403,11 @@ bits   field            access  reset  meaning
                                        strobe and was sent as zeros
 4      flatten_overrun  RC      0      a frame start came during a run or its
                                        wait, and the run restarted from box 0
-5      sorter_overflow  RC      0      A1 only: a lane's sorter dropped a
-                                       crossing left of column 1920,
-                                       negative columns included, because all
-                                       its 16 entries were taken. Reads 0 in
-                                       A0
+5      sorter_overflow  RC      0      A1 and trough_msk16: a lane's sorter
+                                       dropped a crossing left of column
+                                       1920, negative columns included,
+                                       because all its 16 entries were taken.
+                                       Reads 0 in A0
 31:6   reserved         RO      0
 =====  ===============  ======  =====  =======================================
 
@@ -417,6 +491,21 @@ rst_core_n interrupts is not reported. Each count reaches clk_ctl through a
 handshake a few cycles after the line ends. The lanes are designed to finish
 a line in at most 656 clk_core cycles, and verification reports the largest
 count as the figure line_cycles with that limit.
+
+Identification (0x804, trough_msk16 only)
+-----------------------------------------
+
+=====  ========  ======  =====  ================================================
+bits   field     access  value  meaning
+=====  ========  ======  =====  ================================================
+7:0    boxes     RO      16     box count, 4 x LANES
+15:8   revision  RO      1      revision code of the derivative, 1 for the
+                                first revision
+31:16  reserved  RO      0
+=====  ========  ======  =====  ================================================
+
+The register is a constant, so it reads the same in the first access after
+rst_ctl_n as at any later time. A write is acknowledged and ignored.
 
 Software sequences
 ==================
@@ -525,18 +614,24 @@ when its destination is reset is delivered after the destination's release.
 ==========  ==================================================================
 reset       effect at the ports
 ==========  ==================================================================
-rst_core_n  A run in progress stops and is not counted, chords_valid and
-            flattening read 0 and hold_taken reads 1, since no run can be
-            active. Every line is sent as zeros until a run
-            completes after the release, which needs a frame start with
-            flatten_hold clear. Lines requested shortly before or during the
-            reset can be late, and late_line is then set. A descriptor access
-            gets no reg_ack until the release, apart from one that completed
-            just before the assertion, while the other registers answer as
-            usual. The line in progress is not counted in
-            line_cycles_max. In A1 a sorter overflow that clk_ctl has not
-            yet seen when the reset is asserted can be lost, and one that
-            clk_ctl has seen is delivered.
+rst_core_n  A run in progress stops and is not counted. chords_valid and
+            flattening read 0, and hold_taken reads 1, because the clk_core
+            synchronizer of flatten_hold (u_flattener.u_hold_sync) resets to
+            1 and no run can be active. After the release the synchronizer
+            takes flatten_hold on the fourth clk_core edge after the pin
+            rises, and with flatten_hold clear hold_taken falls on the
+            fifth. A frame start, also one whose vid_frame came during the
+            reset, can start a run from the sixth edge on, so it always
+            meets the synchronized flatten_hold and starts a run exactly
+            when flatten_hold is clear. Every line is sent as zeros until a
+            run completes after the release. Lines requested shortly
+            before or during the reset can be late, and late_line is then
+            set. A descriptor access gets no reg_ack until the release, apart
+            from one that completed just before the assertion, while the other
+            registers answer as usual. The line in progress is not counted in
+            line_cycles_max. In A1 a sorter overflow that clk_ctl has not yet
+            seen when the reset is asserted can be lost, and one that clk_ctl
+            has seen is delivered.
 rst_pix_n   key_data and key_valid go to 0 at once, and key_valid stays low
             until the first strobe after the release. That line is sent as
             zeros without late_line, and the line that it requests is keyed
@@ -552,3 +647,51 @@ rst_ctl_n   No access is acknowledged until the release. flatten_hold returns
             so frame_count or a sticky bit can change right after it for
             something that happened before it.
 ==========  ==================================================================
+
+trough_msk16
+============
+
+trough_msk16 is A1 built with four lanes (LANES = 4), so it keys 16 boxes with
+four crossing lanes, eight chord banks, four span buffers and one descriptor
+SRAM. It has the ports, clocks, port budgets, resets and register port of A1,
+with scan chain 4 on clk_pix instead of clk_core (Scan chains below).
+Crossings at column 1920 or beyond are dropped and status bit 5 shows a sorter
+overflow, both as in A1. Each lane still takes four boxes, and the 656-cycle
+line limit is unchanged.
+
+For software it differs from A0 and A1 in these points:
+
+* Boxes 0 to 15 take part in the key. They use descriptor words 0 to 191
+  (addresses 0x000 to 0x17F). Words 192 to 255 (addresses 0x180 to 0x1FF) are
+  stored and read back but not used.
+* The initial load must also write the attributes of boxes 12 to 15, as 0
+  for an unused box. Software written for A0 or A1 does not write them, so
+  after power-up trough_msk16 flattens and keys boxes 12 to 15 from random
+  descriptors. Software must read 0x804 before the initial load and load all
+  the boxes that its box count gives, 16 on trough_msk16.
+* line_cycles_max reads one cycle a box, 4 a line, higher than on A1 for the
+  same boxes, because each box takes one cycle more in the lanes (Trough-MSK
+  block plan, Derivative trough_msk16).
+* The identification register at 0x804 reads 0x00000110 (16 boxes, revision
+  code 1). A0 and A1 read 0 there, so a nonzero value identifies the
+  derivative and gives its box count.
+
+Scan chains
+-----------
+
+trough_msk16 has four clk_core chains and three clk_pix chains, where A0 and
+A1 have five and two. Each scan port runs on the clock of its chain and has
+the budget of the scan ports (Ports).
+
+=====  ========  =====
+chain  clock     flops
+=====  ========  =====
+0      clk_core  1,849
+1      clk_core  1,849
+2      clk_core  1,849
+3      clk_core  1,848
+4      clk_pix   1,512
+5      clk_pix   1,512
+6      clk_pix   1,510
+7      clk_ctl   211
+=====  ========  =====

@@ -420,7 +420,9 @@ Data flows from west to east. The west column holds the lane bands, stacked
 from the south edge. In each band the bank of bank 0 (R0, pins down) faces
 bank 1 (MX, pins up) across a channel of 160 um that holds the capture
 registers and the crossing units. Back-to-back banks of neighbouring lanes
-abut with a 6 um keep-out. A bus channel of 150 um east of the banks carries
+stand 2.18 um apart, a keep-out of 2 um rounded up to whole rows, and a halo
+of 6 um around every macro keeps standard cells away from its edges. A bus
+channel of 150 um east of the banks carries
 the flattener's chord write bus and the line control. Each lane's span buffer
 (R0, pins down) sits east of its banks, with the queue, sorter and span former
 under it. The descriptor SRAM sits at the north edge above the span buffer
@@ -914,3 +916,309 @@ Otherwise A1 is signed off like A0. The whole sign-off command runs on A1
 with A1's own configuration, and the project's own checks add the base-layer
 XOR, the gate count of change 1, the scan shift through every chain of the A1
 netlist and the equivalence of A1's final netlist with the patched RTL.
+
+Derivative trough_msk16
+=======================
+
+trough_msk16 is the generator at LANES = 4 for the larger switcher: 16 boxes,
+8 chord banks, 4 span buffers and the descriptor SRAM, 13 macros in all. It
+is a new mask set with its own floorplan, spare cells and sign-off. Ports,
+port prefixes, clocks, modes, resets, port budgets, routing layers and the IR
+limit are A0's. A0 and A1 stay as released.
+
+Sources and name
+----------------
+
+The derivative is built from A1's sources, that is A0's RTL, testbench,
+model and constraints with both A1 patches applied, so change 1 and the
+sorter-overflow bit are ordinary RTL here and use no spare cells. Change 1
+still awaits the approval of the switcher software group (A1 stepping), and
+the derivative carries it as A1 does. The derivative's own patches follow in
+the order of the table. The top module and its file are then renamed, so
+every view (module, netlist, LEF macro, Liberty cell, GDS top cell and the
+current design of the written SDC) is named ``trough_msk16``. Instance names
+below the top are A0's, so the constraints and the crossings keep their
+names.
+
+=========================  ==================================================
+derivative patch           change and reason
+=========================  ==================================================
+four lanes                 LANES = 4 in the top level and the model
+scan chains                clock of each scan port, see Scan chains
+range-test miss register   a chord that misses the line gives its queue
+                           entry back one cycle after the range test
+                           (see Placed timing)
+crossing position stage    the crossing unit adds the position in a stage
+                           of its own, ahead of rounding and saturation
+                           (see Placed timing)
+bench at 16 boxes          the test cases' box sets and checks take in
+                           boxes 12 to 15, which A1's cases leave unused
+identification register    register 0x804 reads the box count and a
+                           revision code, so that software can tell the
+                           derivative from A0 and A1
+=========================  ==================================================
+
+The RTL changes among these patches were settled from the derivative's
+placement runs. The RTL was frozen with all six patches applied, and the
+outline was fixed at that freeze (Outline). The chain counts below are those
+of the frozen RTL.
+
+The descriptor window holds 16 boxes in 192 of the 256 words. Words 192 to
+255 are stored and read back but never flattened. Software tells the parts
+apart by the identification register at 0x804, which reads 0x00000110 on the
+derivative and 0 on A0 and A1 (Trough-MSK interface, Register map). reg_if
+forms its box count as 4 x LANES from the top level's parameter, and its
+revision code is 1.
+
+The revision code is a constant that synthesis folds into the read data
+logic of reg_if, so no cell holds it. A metal stepping of the derivative
+changes the code with the spare cells of the reg_if cluster, as A1 changed
+status bit 5 (Netlist edit). The spare gates decode a read of 0x804 from the
+address pin register and the read strobe, which is kept by name, and the D
+input of the reg_rdata flop of each bit that changes moves to them. Each
+stepping reads the next code, so the first metal stepping reads 2.
+
+Floorplan
+---------
+
+Positions are die coordinates of a macro's lower-left corner, as the
+layout's DEF gives them. The core runs from (10.08, 11.34) to
+(2632.32, 1750.14) um. Every macro has its signal pins on its bottom edge in
+R0.
+
+================================  ===========  ======================  =====
+macro                             use          width x height (um)     count
+================================  ===========  ======================  =====
+RM_IHPSG13_1P_256x64_c2_bm_bist   chord bank   784.48 x 118.78         8
+RM_IHPSG13_2P_256x32_c2_bm_bist   span buffer  702.83 x 136.97         4
+RM_IHPSG13_1P_256x48_c2_bm_bist   descriptor   596.48 x 118.78         1
+================================  ===========  ======================  =====
+
+Data flows west to east as in A0. Four lane bands are stacked from the south
+edge of the west column, 24 um inside the core's west edge. In each band
+bank 1 (MX, pins up) lies at the bottom and bank 0 (R0, pins down) above it,
+so that both face the lane channel between them. The band is built from
+whole rows of 3.78 um. Bank 0 stands 74 rows (279.72 um) above bank 1, a bank
+and a channel of 160 um rounded up to rows, and the bands repeat every 106
+rows (400.68 um), two banks, the channel and a keep-out of 2 um rounded up.
+The lane channel is therefore 160.94 um wide, and the back-to-back banks of
+neighbouring lanes stand 2.18 um apart. A halo of 6 um around every macro
+keeps standard cells away from its edges. At 120 um the router counted 561
+nets leaving one channel across 447 tracks, so about 151 um is the floor, and
+160 um is the width that routed.
+
+The span buffers (R0, pins down) stand in the upper row of each band,
+170.24 um east of the banks, with each lane's queue, sorter and span former
+under its buffer. The bus channel between the two columns carries the line
+control and the flattener's write bus down to the eight banks. The bus has
+99 nets: chord data, address and bank, the attribute word and box, and a
+chord and an attribute write enable for each lane. At 150 um global routing
+was left one track short at the mouth of the top lane (d16-trial-3), and
+170 um routed. The write bus reaches the banks through the bus channel, so
+it needs no route over the span buffers.
+
+Lane 3's bank 0 ends at y = 1611.88 um, 1600.54 um above the core's south
+edge, which leaves a north strip of 138.26 um below the core's top. That is
+too short for the descriptor above the span buffers, where A0 places it with
+the flattener below it (Floorplan). The derivative places the descriptor at
+the north end of the east column instead (R0, pins down), 100.21 um east of
+the span buffers and with its top edge 2.18 um below the core's. Its pins
+face south into the east column's north end, where placement puts the
+flattener's descriptor port, the clk_core side of the register bridge and
+reg_if, so the flops that drive and capture its pins stand close by. At
+placement the descriptor's read paths had +1.420 ns of setup slack, with the
+capture flops within 32 um of their pins (d16-trial-6). The register pins lie
+on the north edge east of the descriptor. The rest of the flattener spreads
+over the north strip, the bus channel and the east column's north end west
+of the descriptor. The renderer fills the rest of the east column, 940.69 um
+wide, with the key output registers at the east edge.
+
+A gap of 40 um between the descriptor and the top span buffer left four
+tracks short at global routing (d16-trial-5), where the flattener's wires
+enter the east column, and 100 um routed. Global routing of the kept
+floorplan ended without overflow (d16-trial-6). Its tightest area, that same
+corner, came to 88% of what detailed routing can fill. Metal5 also carries
+the supply stripes over every SRAM (Floorplan), and in the global route of
+the derivative's flow build signals took about 16% of its capacity.
+
+=======================  ============================================  ===========
+macro                    place (lower left, die, um)                   orientation
+=======================  ============================================  ===========
+lane N bank 1            34.08, 11.34 + 400.68 N                       MX
+lane N bank 0            34.08, 291.06 + 400.68 N                      R0
+lane N span buffer       988.80, 272.16 + 400.68 N                     R0
+descriptor               1791.84, 1629.18                              R0
+=======================  ============================================  ===========
+
+Pins keep A0's edges (Floorplan above). The capture flops of every macro
+output are placed beside their pins before global placement and held there
+until it ends, so that no read path crosses a channel.
+
+Outline
+-------
+
+The outline is a 3:2 rectangle at 56% utilization with the spare cells
+counted. It was fixed at the derivative's RTL freeze, which followed the
+placement runs, and it enters the derivative's sign-off configuration as a
+die-area goal. The utilization is that of the placed layout at 460 rows
+(d16-trial-5, Run record "trough_msk16 floorplan and placed timing").
+
+===============  ==================================
+die              2642.40 x 1761.48 um (4.655 mm2)
+core             2622.24 x 1738.80 um (4.560 mm2)
+rows             460
+utilization      56.4% placed
+===============  ==================================
+
+Clocks and clock trees
+----------------------
+
+The clocks, periods, modes and uncertainties are A0's, and the clock trees
+are built per clock as for A0: clk_core from the south edge, clk_pix from the
+east and clk_ctl from the north, with leaf clusters of 8. The 13 macros have
+17 clock pins. Thirteen are on clk_core (the 8 chord banks, port A of the 4
+span buffers and the descriptor) and four on clk_pix (port B of the span
+buffers). Each is joined to its clock's tree up to 0.5 ns ahead of that
+clock's registers, as in A0, for hold at the macro inputs, port B's read
+address and enable included. The descriptor is the clk_core sink farthest
+from the south entry. The insertion delays of the registers and the macro
+clock pins at both corners are given in the integration notes (Trough-MSK
+integration, trough_msk16).
+
+Scan chains
+-----------
+
+The fourth lane takes clk_core to 7,395 scan flops and the 16 box units take
+clk_pix to 4,534, so the 2,000-flop limit needs four clk_core chains and
+three clk_pix chains, with the clk_ctl chain last. The counts are those of
+the frozen RTL's final layout, with the derivative's patches and the spare
+flops (Trough-MSK integration, trough_msk16).
+
+=======  ========  ================
+chain    clock     flops
+=======  ========  ================
+0 to 2   clk_core  1,849 each
+3        clk_core  1,848
+4, 5     clk_pix   1,512 each
+6        clk_pix   1,510
+7        clk_ctl   211
+=======  ========  ================
+
+Each scan port is constrained by the clock of the chain that it carries, with
+a fifth of that clock's period outside the block on each side, in both
+modes. scan_out is driven straight from the last flop of its chain, and the
+constraints declare no clock groups but bound each crossing with its own
+exception. A scan port on another clock than its chain is therefore timed as
+a path between two clocks, in the functional mode as well. The flow settings
+list the chain clocks in port order, the layout stitches the chains by that
+list, and the project's check check_scan_clocks compares the list of the
+constraints with the settings and with the stitched chains.
+
+Spare cells
+-----------
+
+Spare clusters follow A0's recipe: one beside each lane's sorter (lane0 to
+lane3), six clk_ctl flops in reg_if, four clk_core flops at the bridge, and
+two-flop clusters on a 400 um grid over the rest of the core (grid0 to
+grid21), each on the clock tree, reset and scan chain of the logic near it.
+The hand-off carries the spare-cell map.
+
+Placed timing
+-------------
+
+The long paths are judged at detailed placement, before the clock tree, at
+the slow corner with scan flops, clock gates, OCV and uncertainty and with
+ideal clocks, in the functional mode. Each clock must come within 5% of its
+period. Global placement is driven by timing in the derivative, because
+placement by wire length alone left the flattener's sequencer, spread along
+the north strip, on long wires that missed the clk_core target.
+
+========  ===========  ==========  ===========
+clock     target (ns)  slack (ns)  run
+========  ===========  ==========  ===========
+clk_core  -0.376       -0.132      d16-trial-6
+clk_pix   -0.673       +1.123      d16-trial-6
+clk_ctl   -1.000       +3.042      d16-trial-5
+========  ===========  ==========  ===========
+
+The sorter's compare-and-shift loop keeps at least 1.0 ns of setup slack at
+the slow corner, as in A0 (Read path), for a late change on its insert
+enable, and the flow's placed report holds it to that margin.
+
+The first placement of A1's sources at four lanes read -1.028 ns on clk_core
+(d16-trial-1). The failing endpoints were all in the lanes' queue count, fed
+by the range test's compares through a long wire from the lane channel to the
+queue under the span buffer. The range-test miss register cuts that path in
+the channel. A later placement read -0.416 ns in the crossing units
+(d16-trial-4), where the position add, the rounding and the saturation came
+to some 40 gates, and the crossing position stage splits them.
+
+The four-lane trial of the lane count had read -2.313 ns on clk_pix, with
+scan_out[4] clocked by clk_core behind a clk_pix chain (Run record "Lane
+count from cell count"). With every scan port on its chain's clock, clk_pix
+kept at least +0.572 ns in every trial placement (d16-trial-1 to
+d16-trial-6), so the renderer has no fold stage beyond the one between
+lanes.
+
+Line cycles, key latency and run
+--------------------------------
+
+Each lane's crossing queue holds 12 entries. A read claims two entries when
+it is issued, and it is issued only while at most 10 are reserved. A chord
+that misses the line gives its entry back once its range test is registered,
+and a crossing gives its entry back when it moves into the queue's head
+register. With the miss register a miss returns its entry 4 cycles after its
+read is issued, where A1's returns it after 3. At one read a cycle in a box
+whose chords all miss, four reads are then in flight and 8 entries stay
+reserved after every edge (6 in A1), so reading never pauses.
+
+A box takes 64 read cycles and the pauses that crossings cause in the queue.
+A drain follows until the last miss has returned its entry and the last
+crossing has entered the sorter: 5 cycles after the last read when no
+crossing is left, 11 or 12 when the last read hits in one or both banks, and
+longer while earlier crossings still wait for the sorter. The span former
+then takes a cycle for each crossing and one for the header, and one more for
+a span left open. The miss register lengthens the first kind of drain and the
+crossing position stage the second, so each box takes one cycle more than in
+A1. A line adds a cycle at its start and one at its end, so a line whose
+chords all miss takes 1 + 4 x 70 + 1 = 282 cycles. The derivative's workload
+run reports FIGURE line_cycles 309, against 305 in A1, within the limit of
+656.
+
+The renderer folds the boxes in box order with a register after every
+fourth box, so the fold takes LANES - 1 stages between lanes, and each lane's
+boxes take their pair one stage after those of the lane before. The first key
+pair therefore leaves one pixel clock later for each lane, 5 clocks after the
+strobe's pin register at three lanes and 6 at four. The workload run reports
+FIGURE key_latency 6, two clocks inside the budget of 8 (Sizes and margins).
+
+A run flattens all 16 boxes, enabled or not, and must end within 39,400
+cycles, waiting included (Flattener). No testbench run prints the length of
+a run, so it is checked rather than measured. The reference model expects a
+run's chords on every line requested 20 strobes or more after its frame
+start, and frame_wrap, whose 16 boxes lie on line 21, fails when a run at 16
+boxes takes longer. The status reads of workload and frame_wrap also find
+flatten_overrun clear.
+
+Sign-off
+--------
+
+The derivative is signed off by the whole sign-off command with its own
+configuration, against the locked limits of trough_msk16. These are A0's
+limits unchanged: the clocks by mode, the port budgets, the IR limit of 3%,
+Metal5 as the top signal layer, 64,000 cells and the goals of 656 line cycles
+and 8 pixel clocks of key latency. The outline joins them as a die-area goal
+at the freeze. The project's own checks add the layout check with the
+descriptor in the east column, check_scan_clocks, the scan shift through
+every chain, the four-state check, the equivalence of the final netlist with
+the derivative's RTL and the read-back of the hand-off views under the name
+trough_msk16. The hand-off views, the supply straps and pins, the clock
+insertion delays and the IR figures are given in the integration notes
+(Trough-MSK integration, trough_msk16).
+
+The requirements describe the generator at four lanes as its planned size,
+with 16 boxes, eight chord banks and 13 SRAM macros, accept three to five
+lanes and state one set of targets for it. They ask for no second block
+beside A0 and A1, and they say that the repository holds one design. The
+derivative takes A0's targets as they stand, and the customer has not yet
+confirmed that the larger switcher needs it with these targets.
