@@ -248,7 +248,10 @@ Review of the first pass
        across an rst_ctl_n pulse while a write is pending, which no case
        does.
      - reg_port and every run with register accesses. 24 is caught and 103
-       survives in the mutant runs of both Release 1.0 sign-off runs.
+       survived in the mutant runs of both Release 1.0 sign-off runs. reg_port
+       now also stops clk_core across an rst_ctl_n pulse while an access is
+       given up (Trough-MSK interface, Reset of the control domain during an
+       access), and catches 103.
    * - P2
      - At detailed placement, before any timing repair, clk_core read
        -1.184 ns with ideal clocks (run full-2), beyond the -0.38 ns (5% of
@@ -285,7 +288,9 @@ Review of the first pass
        still survive. Each acts on the seventh or eighth span of one box
        (box 10 for 98, box 3 for 108), and the fault runs do not reach them.
      - right_edge and the fault runs (status_events, reset_core and
-       reset_ctl), in the mutant run of A1's sign-off of Release 1.0.
+       reset_ctl), in the mutant run of A1's sign-off of Release 1.0. A1's
+       right_edge now also puts fault words on lines 2041 to 2044, which give
+       boxes 3 and 10 fourteen and sixteen crossings, and catches 98 and 108.
 
 Third review: A1 stepping
 =========================

@@ -186,6 +186,7 @@ proc place_macro_clocks { early } {
     set target [expr { [dict get $means $clock] - $early }]
     set best ""
     set best_gap 0
+    set sharpest ""
     foreach candidate [branch_nets $net $inst $pin] {
       if { [llength [input_loads $candidate]] >= 8 } {
         continue
@@ -193,8 +194,19 @@ proc place_macro_clocks { early } {
       $iterm connect $candidate
       estimate_parasitics -placement
       set latency [macro_latency $inst $pin]
+      set slew [get_property [get_pins "[$inst getName]/$pin"] slew_max]
       $iterm disconnect
       if { $latency == "" } {
+        continue
+      }
+      # where a slew limit is set, a net whose edge at the pin is slower is taken only when no
+      # other has room, and then the sharpest
+      if { [info exists ::env(MACRO_CLOCK_SLEW)] && $slew > $::env(MACRO_CLOCK_SLEW) } {
+        if { $sharpest == "" || $slew < $sharpest_slew } {
+          set sharpest $candidate
+          set sharpest_slew $slew
+          set sharpest_latency $latency
+        }
         continue
       }
       set gap [expr { abs($latency - $target) }]
@@ -203,6 +215,10 @@ proc place_macro_clocks { early } {
         set best_gap $gap
         set best_latency $latency
       }
+    }
+    if { $best == "" && $sharpest != "" } {
+      set best $sharpest
+      set best_latency $sharpest_latency
     }
     if { $best == "" } {
       utl::error FLW 968 "no net with room found for [$inst getName]/$pin"

@@ -42,3 +42,9 @@ export CAPTURE_AT_PINS = 1
 # sequencer's gates on wires of 0.1 to 0.16 pF, 1.76 ns short of clk_core before the tree.
 # Placement driven by timing keeps those wires short.
 export GPL_TIMING_DRIVEN = 1
+
+# clock trees
+# Two span buffers' port B and three port A clock pins shared one long branch each, and sign-off
+# read 0.61 ns at B_CLK against its limit of 0.595. A macro clock pin takes a branch whose
+# estimated edge at the pin stays under 0.5 ns while one has room.
+export MACRO_CLOCK_SLEW = 0.5
