@@ -22,4 +22,4 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [list 0 0 [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
-save_image -area $area -width 560 $::env(IMAGE_FILE)
+save_image -area $area -width 400 $::env(IMAGE_FILE)

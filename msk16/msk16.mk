@@ -8,7 +8,7 @@ MSK16_PATCHES := msk16/four_lanes.patch msk16/scan_chains.patch msk16/miss_regis
 MSK16_SDC      = $(abspath $(MSK16_SRC))/constraints/trough_msk.sdc
 MSK16_FILES    = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 
-.PHONY: msk16_src
+.PHONY: msk16_src msk16_pictures
 
 # patched copy of A1's sources, renamed
 $(MSK16_DIR)/src.sha256: $(A1_DIR)/design.json FORCE
@@ -59,4 +59,22 @@ ifeq ($(DESIGN),trough_msk)
 handoff: handoff_derivative
 handoff_derivative:
 	$(MAKE) --no-print-directory msk16_handoff msk16_check_views msk16_check_views_self_test
+endif
+
+# pictures of the derivative: the floorplan of its routed layout, and the congestion of its
+# global route as the open router sees it
+ifeq ($(DESIGN),trough_msk)
+msk16_pictures: doc/layout_msk16.png runs/msk16_congestion.png
+
+doc/layout_msk16.png: $(MSK16_DIR)/final/trough_msk16.def flow/floorplan_image.py
+	DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
+	$(KLAYOUT_EXE) -zz -r flow/floorplan_image.py > $(MSK16_DIR)/final/floorplan_image.log 2>&1
+	ls -l $@
+	test $$(stat -c %s $@) -lt 307200
+
+runs/msk16_congestion.png: $(MSK16_DIR)/grt/trough_msk16.def flow/congestion_image.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" FLOW_DIR=$(CURDIR)/flow \
+	$(VIEW_CMD) flow/congestion_image.tcl > $(MSK16_DIR)/grt/congestion_image.log 2>&1
+	ls -l $@
+	test $$(stat -c %s $@) -lt 307200
 endif
