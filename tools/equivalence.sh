@@ -103,7 +103,7 @@ if [ -n "${HINTS:-}" ]; then
   [ -f "$HINTS/hints.lec" ] || { echo "equivalence: $HINTS holds no hints.lec" >&2; exit 2; }
   hints="'$(realpath "$HINTS")'"
 fi
-sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@HINTS@|$hints|" -e "s|@BUDGET@|${EQUIV_BUDGET:-600}|" \
+sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@HINTS@|$hints|" -e "s|@BUDGET@|${EQUIV_BUDGET:-600}|" -e "s|@TOP@|$design|g" \
   "$here/equivalence.yaml" > "$work/job.yaml"
 
 # proof
