@@ -85,13 +85,15 @@ checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
 	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
 # The whole sign-off of A0, of A1 and of trough_msk16, one at a time, from a clean checkout, then
-# the own checks of all three. SIGNOFF_FLAGS takes --release, or --record in a run of its own.
+# the own checks of all three. SIGNOFF_FLAGS takes --release, or --record in a run of its own, and
+# MSK16_SIGNOFF_FLAGS, which follows it, lets the derivative's first run write its record alone.
 SIGNOFF_FLAGS ?=
+MSK16_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: gds a1_views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	signoff run signoff/$(DESIGN)_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_a1
-	$(MAKE) --no-print-directory msk16_signoff_derivative
+	$(MAKE) --no-print-directory msk16_signoff_derivative SIGNOFF_FLAGS="$(MSK16_SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test checks_a1
 	$(MAKE) --no-print-directory msk16_checks_derivative
 

@@ -614,8 +614,12 @@ if { [dict size $clusters] == 0 } {
   pass "spares: [dict size $clusters] clusters"
 }
 
-# nets kept by name for late changes, each with a driver and a load
-set kept [list u_reg_if.status_read 1 u_reg_if.read_strobe 1 *.u_sorter.insert_enable $lanes]
+# nets kept by name for late changes, each with a driver and a load. The insert enables are
+# kept only where the flow settings hold them (KEEP_INSERT_ENABLE, unset or 1 for A0).
+set kept [list u_reg_if.status_read 1 u_reg_if.read_strobe 1]
+if { ![info exists ::env(KEEP_INSERT_ENABLE)] || $::env(KEEP_INSERT_ENABLE) } {
+  lappend kept *.u_sorter.insert_enable $lanes
+}
 set found {}
 foreach net [$block getNets] {
   foreach { pattern count } $kept {
