@@ -636,8 +636,10 @@ foreach { pattern count } $kept {
     incr missing
   }
 }
-if { $missing == 0 } {
+if { $missing == 0 && [llength $kept] > 4 } {
   pass "nets: status_read, read_strobe and $lanes sorter insert enables kept"
+} elseif { $missing == 0 } {
+  pass "nets: status_read and read_strobe kept, the sorter insert enables not held"
 }
 
 # names that an instance and a net share, which netlist readers refuse
