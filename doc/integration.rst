@@ -326,8 +326,8 @@ with an identification register added. The behaviour at column 1920 and in
 status bit 5 is also A1's, built here as ordinary logic. The design is given
 in the block plan (Trough-MSK block plan, Derivative trough_msk16) and the
 differences for software in the interface (Trough-MSK interface,
-trough_msk16). The figures below come from the derivative's flow build of
-2026-12-22 02:04 and the hand-off written from it.
+trough_msk16). The figures below come from the derivative's layout at commit
+73586e1 and the hand-off written from it (Run record "Release 1.1").
 
 Outline, pins and supply
 ------------------------
@@ -387,15 +387,15 @@ derating. The registers include the spare flops, and clk_ctl reaches no SRAM.
 clock     sinks                     count  slow   slow            fast   fast
                                            mean   min to max      mean   min to max
 ========  ========================  =====  =====  ==============  =====  ==============
-clk_core  registers                 7,395  1.938  1.874 to 2.145  0.901  0.848 to 0.942
-clk_core  SRAM clock pins (port A)  13     1.551  1.403 to 1.676  0.717  0.659 to 0.750
-clk_pix   registers                 4,534  1.731  1.641 to 1.997  0.722  0.678 to 0.801
-clk_pix   span buffer port B        4      1.366  1.272 to 1.424  0.556  0.515 to 0.577
-clk_ctl   registers                 211    0.727  0.723 to 0.734  0.317  0.313 to 0.322
+clk_core  registers                 7,397  2.073  1.984 to 2.246  0.911  0.831 to 0.942
+clk_core  SRAM clock pins (port A)  13     1.733  1.654 to 1.946  0.750  0.716 to 0.823
+clk_pix   registers                 4,534  1.652  1.566 to 1.806  0.707  0.670 to 0.744
+clk_pix   span buffer port B        4      1.300  1.241 to 1.422  0.547  0.529 to 0.590
+clk_ctl   registers                 211    0.695  0.672 to 0.701  0.293  0.287 to 0.299
 ========  ========================  =====  =====  ==============  =====  ==============
 
-On average the SRAM clock pins lead their clock's registers by about 0.4 ns
-at the slow corner and 0.2 ns at the fast corner, for hold at the macros.
+On average the SRAM clock pins lead their clock's registers by about 0.34 ns
+at the slow corner and 0.16 ns at the fast corner, for hold at the macros.
 These figures have another basis than A0's (Clocks, Insertion delay), which
 come from the flow's record with nominal extraction and the constraints'
 derating, so the two tables cannot be compared line by line. No typical
@@ -404,15 +404,17 @@ corner was measured.
 IR drop
 -------
 
-The flow's final report script, run on the layout of the same build (slow
-corner at 1.08 V, default switching activity, 78.5 mW), gives a static drop
-of 0.53% (5.77 mV) on VDD and 0.29% (3.16 mV) on VSS. On VDD this is above
-the block share of 0.5% proposed for A0 (IR drop), where the same estimate
-gave 0.40% at 59.8 mW. The share for the derivative must therefore be settled
-with its sign-off figure.
-
-**Sign-off figure, to be filled in: static drop of trough_msk16 at the
-typical corner at the sign-off workload, with its run.**
+The sign-off command's static analysis, with the sustained workload's
+activity (17.81 mW) and the supplies ideal at the block's 23 TopMetal2 pins
+of each rail, gives a worst drop of 0.06% (0.74 mV) on VDD (run d16-so-4,
+Run record "trough_msk16 sign-off"), against 0.088% for A0. The flow's own
+final report, at the slow corner at 1.08 V with its default switching
+activity (78.5 mW, more than four times the workload's power), gives 0.53%
+on VDD and 0.29% on VSS, where the same estimate gave 0.40% for A0. Both lie
+well inside the 3% limit. The block share of 0.5% proposed for A0 (IR drop)
+holds for the derivative by the sign-off figure, and the flow's estimate at
+its higher activity exceeds it by 0.03 points, so the chip team should check
+the share with the chip's own activity.
 
 Scan chains and spare cells
 ---------------------------
@@ -423,14 +425,14 @@ has five and two. The chains are read from the final database.
 =======  ========  ================
 chain    clock     flops
 =======  ========  ================
-0 to 2   clk_core  1,849 each
-3        clk_core  1,848
+0 to 2   clk_core  1,850 each
+3        clk_core  1,847
 4, 5     clk_pix   1,512 each
 6        clk_pix   1,510
 7        clk_ctl   211
 =======  ========  ================
 
-The layout holds 678 spare cells, all unused. Every spare flop is on a clock
+The layout holds 702 spare cells, all unused. Every spare flop is on a clock
 tree and a scan chain, which the spare map records.
 
 Hand-off views
@@ -485,7 +487,7 @@ north pins                 x = 1585 to 1684 um       x = 2409 to 2486 um
 identification (0x804)     reserved, reads 0         reads 0x00000110
 scan chains (clk_core,     5, 2, 1                   4, 3, 1
 clk_pix, clk_ctl)
-spare cells                582, 60 used in A1        678, all unused
+spare cells                582, 60 used in A1        702, all unused
 power, flow estimate       59.8 mW (run full-2)      78.5 mW
 =========================  ========================  ========================
 

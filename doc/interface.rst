@@ -686,10 +686,10 @@ the budget of the scan ports (Ports).
 =====  ========  =====
 chain  clock     flops
 =====  ========  =====
-0      clk_core  1,849
-1      clk_core  1,849
-2      clk_core  1,849
-3      clk_core  1,848
+0      clk_core  1,850
+1      clk_core  1,850
+2      clk_core  1,850
+3      clk_core  1,847
 4      clk_pix   1,512
 5      clk_pix   1,512
 6      clk_pix   1,510

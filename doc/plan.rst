@@ -1088,7 +1088,7 @@ integration, trough_msk16).
 Scan chains
 -----------
 
-The fourth lane takes clk_core to 7,395 scan flops and the 16 box units take
+The fourth lane takes clk_core to 7,397 scan flops and the 16 box units take
 clk_pix to 4,534, so the 2,000-flop limit needs four clk_core chains and
 three clk_pix chains, with the clk_ctl chain last. The counts are those of
 the frozen RTL's final layout, with the derivative's patches and the spare
@@ -1097,8 +1097,8 @@ flops (Trough-MSK integration, trough_msk16).
 =======  ========  ================
 chain    clock     flops
 =======  ========  ================
-0 to 2   clk_core  1,849 each
-3        clk_core  1,848
+0 to 2   clk_core  1,850 each
+3        clk_core  1,847
 4, 5     clk_pix   1,512 each
 6        clk_pix   1,510
 7        clk_ctl   211
@@ -1120,7 +1120,7 @@ Spare cells
 Spare clusters follow A0's recipe: one beside each lane's sorter (lane0 to
 lane3), six clk_ctl flops in reg_if, four clk_core flops at the bridge, and
 two-flop clusters on a 400 um grid over the rest of the core (grid0 to
-grid21), each on the clock tree, reset and scan chain of the logic near it.
+grid22), each on the clock tree, reset and scan chain of the logic near it.
 The hand-off carries the spare-cell map.
 
 Placed timing
