@@ -1061,7 +1061,9 @@ The outline is a 3:2 rectangle at 56% utilization with the spare cells
 counted. It was fixed at the derivative's RTL freeze, which followed the
 placement runs, and it enters the derivative's sign-off configuration as a
 die-area goal. The utilization is that of the placed layout at 460 rows
-(d16-trial-5, Run record "trough_msk16 floorplan and placed timing").
+(d16-trial-5, Run record "trough_msk16 floorplan and placed timing"), and the
+frozen RTL's final layout reads 57.1% with its clock trees and repair
+(release-1.1-msk16).
 
 ===============  ==================================
 die              2642.40 x 1761.48 um (4.655 mm2)
@@ -1133,17 +1135,20 @@ period. Global placement is driven by timing in the derivative, because
 placement by wire length alone left the flattener's sequencer, spread along
 the north strip, on long wires that missed the clk_core target.
 
-========  ===========  ==========  ===========
+========  ===========  ==========  ===================
 clock     target (ns)  slack (ns)  run
-========  ===========  ==========  ===========
-clk_core  -0.376       -0.132      d16-trial-6
-clk_pix   -0.673       +1.123      d16-trial-6
-clk_ctl   -1.000       +3.042      d16-trial-5
-========  ===========  ==========  ===========
+========  ===========  ==========  ===================
+clk_core  -0.376       +0.690      release-1.1-msk16
+clk_pix   -0.673       +2.416      release-1.1-msk16
+clk_ctl   -1.000       +8.475      release-1.1-msk16
+========  ===========  ==========  ===================
 
-The sorter's compare-and-shift loop keeps at least 1.0 ns of setup slack at
-the slow corner, as in A0 (Read path), for a late change on its insert
-enable, and the flow's placed report holds it to that margin.
+The figures are those of ``make msk16_paths`` on the placement of the
+Release 1.1 build (Run record "Release 1.1"). Before placement was driven
+by timing, the last trial read -0.132, +1.123 and +3.042 ns (d16-trial-6 and
+d16-trial-5). The sorter's compare-and-shift loop keeps at least 1.0 ns of
+setup slack at the slow corner, as in A0 (Read path), for a late change on
+its insert enable; the flow's record of the final layout reads 2.362 ns.
 
 The first placement of A1's sources at four lanes read -1.028 ns on clk_core
 (d16-trial-1). The failing endpoints were all in the lanes' queue count, fed

@@ -95,3 +95,35 @@ chord banks              +1.064 to +1.192 ns, flops   +1.527 to +1.536 ns, flops
 span buffers (port B)    +6.52 to +6.61 ns, 760 um    +7.19 to +7.20 ns, 26 um
 descriptor               +1.346 ns, 158 um            +1.420 ns, 32 um
 =======================  ===========================  ===========================
+
+Kept floorplan and placement
+============================
+
+The trial runs placed by wire length. That left the flattener's sequencer,
+spread along the north strip, on wires of 0.1 to 0.16 pF: a placement of the
+frozen RTL read -1.756 ns on clk_core (d16-trial-7, on a working copy of
+commit e9634d7 with the freeze's patches). Timing-driven global placement (GPL_TIMING_DRIVEN
+= 1 in the derivative's settings) keeps those wires short. The Release 1.1
+build of the derivative (release-1.1-msk16, commit 73586e1) then gave:
+
+====================================  ==============================
+figure                                release-1.1-msk16
+====================================  ==============================
+clk_core at placement, functional     +0.690 ns (target -0.376)
+clk_pix at placement                  +2.416 ns (target -0.673)
+clk_ctl at placement                  +8.475 ns (target -1.000)
+global routing overflow               0 tracks
+tightest area at global routing       83% of what detailed routing
+                                      can fill, at (950.4, 1584.0)
+clk_core, clk_pix, clk_ctl setup at   +1.131, +2.532, +3.031 ns, hold
+global route (flow)                   +0.100 ns
+sorter loop setup, final (flow)       2.362 ns
+chord bank reads at placement         capture flops within 42.1 um of
+                                      their pins (final layout check)
+====================================  ==============================
+
+The tightest area lies at the north-west corner of the top span buffer,
+where the flattener's write bus turns from the north strip into the bus
+channel. ``runs/msk16_congestion.png`` shows the open router's view of the
+same placement's global route, and ``doc/layout_msk16.png`` the routed
+floorplan.

@@ -37,3 +37,6 @@ d16-trial-3,2026-12-22,e0ff847+,place,4,,55.6,-0.330,1.016,2.270,,-0.299,1,,,msk
 d16-trial-4,2026-12-22,e0ff847+,place,4,75837,56.0,-0.416,0.911,4.395,,-0.276,,,1354098,msk16_floorplan.rst
 d16-trial-5,2026-12-22,e0ff847+,place,4,76405,56.4,-0.375,0.902,3.042,,-0.271,4,,1370137,msk16_floorplan.rst
 d16-trial-6,2026-12-22,e0ff847+,grt,4,79652,57.1,0.881,1.691,4.061,0.000,0.100,0,,1402698,msk16_floorplan.rst
+d16-trial-7,2026-12-22,e9634d7+,place,4,,56.4,-1.756,0.843,8.447,,,,,,msk16_floorplan.rst
+release-1.1-msk16,2026-12-22,73586e1,place,4,,,0.690,2.416,8.475,0.000,,,,,msk16_floorplan.rst
+release-1.1-msk16,2026-12-22,73586e1,grt,4,79308,57.1,1.131,2.532,3.031,0.000,0.100,0,,1400935,msk16_floorplan.rst
