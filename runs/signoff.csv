@@ -29,3 +29,18 @@ trough_msk-a1,setup_slack_ns,0.935254
 trough_msk-a1,synth_cells,53471
 trough_msk-a1,timed_endpoints,47205
 trough_msk-a1,wire_length_um,3.06259e+06
+trough_msk16,bench_key_latency,6
+trough_msk16,bench_line_cycles,309
+trough_msk16,cell_area_um2,1.40102e+06
+trough_msk16,core_area_um2,4.55955e+06
+trough_msk16,die_area_um2,4.65453e+06
+trough_msk16,excepted_endpoints,10090
+trough_msk16,exceptions,48
+trough_msk16,hold_slack_ns,0.066759
+trough_msk16,max_delays_ns,40.986
+trough_msk16,period_ns,7.518
+trough_msk16,power_mw,17.8074
+trough_msk16,setup_slack_ns,1.17953
+trough_msk16,synth_cells,67271
+trough_msk16,timed_endpoints,60265
+trough_msk16,wire_length_um,4.01833e+06
