@@ -406,8 +406,9 @@ IR drop
 
 The sign-off command's static analysis, with the sustained workload's
 activity (17.81 mW) and the supplies ideal at the block's 23 TopMetal2 pins
-of each rail, gives a worst drop of 0.06% (0.74 mV) on VDD (run d16-so-4,
-Run record "trough_msk16 sign-off"), against 0.088% for A0. The flow's own
+of each rail, gives a worst drop of 0.073% (0.88 mV) over both rails, 0.06%
+on VDD (run release-1.1-msk16, Run record "Release 1.1"), against 0.088% for
+A0. The flow's own
 final report, at the slow corner at 1.08 V with its default switching
 activity (78.5 mW, more than four times the workload's power), gives 0.53%
 on VDD and 0.29% on VSS, where the same estimate gave 0.40% for A0. Both lie

@@ -40,3 +40,6 @@ d16-trial-6,2026-12-22,e0ff847+,grt,4,79652,57.1,0.881,1.691,4.061,0.000,0.100,0
 d16-trial-7,2026-12-22,e9634d7+,place,4,,56.4,-1.756,0.843,8.447,,,,,,msk16_floorplan.rst
 release-1.1-msk16,2026-12-22,73586e1,place,4,,,0.690,2.416,8.475,0.000,,,,,msk16_floorplan.rst
 release-1.1-msk16,2026-12-22,73586e1,grt,4,79308,57.1,1.131,2.532,3.031,0.000,0.100,0,,1400935,msk16_floorplan.rst
+release-1.1-A0,2026-12-22,73586e1,signoff,3,63868,57.0,0.935,1.469,8.566,0.000,0.069,0,0,1106080,release_1_1.rst
+release-1.1-A1,2026-12-22,73586e1,signoff,3,63868,57.0,0.935,1.469,8.579,0.000,0.069,0,0,1106080,release_1_1.rst
+release-1.1-msk16,2026-12-22,73586e1,signoff,4,79323,57.1,1.180,2.421,8.485,0.000,0.067,0,0,1401016,release_1_1.rst
