@@ -27,8 +27,8 @@ Faults found on the way
 =======================
 
 The first equivalence runs of the changed layout against the patched RTL
-gave no answer (eqcheck exit 2). With the new flops named after their RTL
-registers in a copy of the netlist, eqcheck showed one point that differed,
+gave no answer (the equivalence checker's exit 2). With the new flops named after their RTL
+registers in a copy of the netlist, the equivalence checker showed one point that differed,
 the data input of reg_rdata[5]. The read term had taken the output of the
 bridge acknowledge synchronizer as bridge_ack. That synchronizer resets to 1,
 and the scan flop has a reset but no set, so synthesis stores its complement.

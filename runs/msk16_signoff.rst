@@ -25,7 +25,7 @@ electrical, d16-so-2        port B clock pins of the span buffers in lanes    bo
                                                                               estimated edge stays under 0.5 ns
                                                                               (59d42a7); the estimates fell from 1.02 and
                                                                               0.94 to 0.33 and 0.26 ns
-own check equivalence       eqcheck found no module trough_msk in the         the job named A0's top; it now takes the
+own check equivalence       the checker found no module trough_msk in the         the job named A0's top; it now takes the
 (59d42a7)                   reference                                         description's top (c6ff259)
 own check layout (59d42a7)  the kept-net check missed the four insert         the check follows KEEP_INSERT_ENABLE
                             enables                                           (73586e1)

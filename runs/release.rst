@@ -62,7 +62,7 @@ What the runs left out
 * Density was not checked, and the block has no metal fill.
 * Crossings inside the two-port span buffer are not seen by the command.
 * In the rtl check 142 (A0) and 147 (A1) of about 31,400 compare points rest
-  on random cycles. eqcheck proved A1's final netlist equal to the patched
+  on random cycles. The equivalence checker proved A1's final netlist equal to the patched
   RTL in full.
 * Survivors: 98, 103, 104 and 108 in A0; 98, 103 and 108 in A1 (design
   review, P1 and P4).

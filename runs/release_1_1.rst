@@ -107,6 +107,6 @@ What the runs left out
 
 * Density was not checked, and no block has metal fill.
 * Crossings inside the two-port span buffer are not seen by the command.
-* The rtl check rests the points above on random cycles. eqcheck proved the
+* The rtl check rests the points above on random cycles. The equivalence checker proved the
   final netlists of A1 and trough_msk16 equal to their RTL in full.
 * The hand-off views were written by ``make handoff`` outside these runs.
