@@ -25,8 +25,19 @@ into ``runs/signoff.csv``, committed as 45e8776.
 The second run, ``make signoff SIGNOFF_FLAGS=--release``, used the same clone
 pulled to commit 45e8776, which adds the derivative's record, documents and
 a clearer message of the layout check to 73586e1. No flow stage was redone,
-since none of their inputs changed. Its verdicts follow below (Release
-bars).
+since none of their inputs changed (no stage reported changed inputs). It
+took 50 minutes and ended with make's exit 0::
+
+  SIGNOFF PASS trough_msk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS trough_msk-a1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS trough_msk16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+All three records compared (``record: 17 of 17 items passed``), the
+derivative's with the record of the first run. A release of over 10,000
+cells leaves out the kit's extra DRC rules, which the first run had run and
+passed. Every own check of the three passed again, each self-test failing on
+its bad input. Bench time was 21.0 s (A0), 25.9 s (A1) and 37.4 s
+(trough_msk16).
 
 A0 and A1 unchanged
 ===================

@@ -43,3 +43,6 @@ release-1.1-msk16,2026-12-22,73586e1,grt,4,79308,57.1,1.131,2.532,3.031,0.000,0.
 release-1.1-A0,2026-12-22,73586e1,signoff,3,63868,57.0,0.935,1.469,8.566,0.000,0.069,0,0,1106080,release_1_1.rst
 release-1.1-A1,2026-12-22,73586e1,signoff,3,63868,57.0,0.935,1.469,8.579,0.000,0.069,0,0,1106080,release_1_1.rst
 release-1.1-msk16,2026-12-22,73586e1,signoff,4,79323,57.1,1.180,2.421,8.485,0.000,0.067,0,0,1401016,release_1_1.rst
+release-1.1-A0-release,2026-12-22,45e8776,signoff,3,63868,57.0,0.935,1.469,8.566,0.000,0.069,0,0,1106080,release_1_1.rst
+release-1.1-A1-release,2026-12-22,45e8776,signoff,3,63868,57.0,0.935,1.469,8.579,0.000,0.069,0,0,1106080,release_1_1.rst
+release-1.1-msk16-release,2026-12-22,45e8776,signoff,4,79323,57.1,1.180,2.421,8.485,0.000,0.067,0,0,1401016,release_1_1.rst
