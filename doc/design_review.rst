@@ -521,7 +521,8 @@ interface (Trough-MSK interface), except where a row says otherwise.
 
 Testbench runs named here are those of the derivative's testbench, which is
 A1's with the derivative's patches applied and runs 16 boxes, in the
-derivative's sign-off run d16-signoff. The trial runs d16-trial-1 to
+derivative's sign-off runs release-1.1-msk16 and its release run (Run record
+"Release 1.1"). The trial runs d16-trial-1 to
 d16-trial-6 are recorded in Run record "trough_msk16 floorplan and placed
 timing".
 
@@ -585,7 +586,7 @@ Planning review
      - The derivative's RTL changes are settled from placement runs before
        its RTL freeze, and the outline is fixed at that freeze as a die-area
        goal of its sign-off.
-     - The derivative's sign-off run d16-signoff with the die-area goal.
+     - The derivative's sign-off run release-1.1-msk16 with the die-area goal.
 
 Review of the derivative's specification
 ----------------------------------------
@@ -650,7 +651,7 @@ Review of the derivative's specification
        three lanes and 6 at four. No fold stage was added.
      - workload: FIGURE key_latency 6 against the goal of 8, with every
        combine operation. clk_pix at placement in d16-trial-1 to
-       d16-trial-6, and after the clock tree in d16-signoff.
+       d16-trial-6, and after the clock tree in release-1.1-msk16.
    * - R16-5
      - No clk_core figure was given after the crossing position stage, the
        sorter loop's reserve was not restated, and the note on the clk_pix
@@ -664,7 +665,7 @@ Review of the derivative's specification
        with its own exception, so a port on the wrong clock is a timed path
        between two clocks in the functional mode too. The scan ports stay
        timed in both modes for that reason.
-     - d16-trial-1 to d16-trial-6, and the timing of d16-signoff.
+     - d16-trial-1 to d16-trial-6, and the timing of release-1.1-msk16.
        check_scan_clocks holds the ports' clocks to the chains.
    * - R16-6
      - Case C8. The interface had no scan chain map and said that the
@@ -694,7 +695,7 @@ Review of the derivative's specification
      - The layout check on the derivative's placed and final layouts:
        channel within 4 um of 160 um, 2 to 10 um between back-to-back
        banks, no cell within 6 um of a macro. DRC at the macro edges in
-       d16-signoff.
+       release-1.1-msk16.
    * - R16-8
      - The descriptor's pins seemed to face away from the logic that drives
        them, and no place was given for the bridge, the port logic and the
@@ -707,7 +708,7 @@ Review of the derivative's specification
        was added.
      - d16-trial-6: descriptor read paths at +1.420 ns at placement, with
        the capture flops within 32 um of their pins. Setup of A_MEN and
-       A_WEN after routing in d16-signoff.
+       A_WEN after routing in release-1.1-msk16.
    * - R16-9
      - The flattener's write bus "may cross the span buffers on Metal5",
        where the supply stripes run, and neither the bus width nor the free
@@ -717,7 +718,7 @@ Review of the derivative's specification
        channel to the banks and drops the crossing of the span buffers. No
        Metal5 track count over a span buffer is given.
      - d16-trial-6: global route without overflow, tightest area at 88%.
-       Detailed routing DRC in d16-signoff.
+       Detailed routing DRC in release-1.1-msk16.
    * - R16-10
      - The plan spoke of 13 macro clock pins, where the 13 macros have 17,
        four of them on clk_pix, and gave no insertion delay.
@@ -727,7 +728,7 @@ Review of the derivative's specification
        clock's registers, and refers to the insertion delays of the
        integration notes.
      - Clock insertion delays of the derivative's hand-off (Trough-MSK
-       integration, trough_msk16). Hold at the fast corner in d16-signoff.
+       integration, trough_msk16). Hold at the fast corner in release-1.1-msk16.
    * - R16-11
      - Case C6. Software written for A1 leaves boxes 12 to 15 random on
        trough_msk16, and they are flattened and keyed. A random intersect or
@@ -790,7 +791,7 @@ Review of the derivative's specification
        die-area goal, and what the requirements say. The customer's
        confirmation that the derivative is wanted with A0's targets stays
        open, because it has not been obtained.
-     - d16-signoff against the locked limits of trough_msk16.
+     - release-1.1-msk16 against the locked limits of trough_msk16.
    * - R16-16
      - A chip team would not find the hand-off list, a power estimate, the
        strap pitch, the supply pins or the share of the IR limit between
@@ -802,7 +803,7 @@ Review of the derivative's specification
        estimate and its IR figures. The derivative's IR share is settled
        only with its sign-off figure, and power from the sustained
        workload's activity is not measured.
-     - check_views on the hand-off views. Static IR drop in d16-signoff.
+     - check_views on the hand-off views. Static IR drop in release-1.1-msk16.
    * - R16-17
      - The figures at the freeze did not say whether both RTL patches were
        included, nor whether the freeze came before or after them.
@@ -811,7 +812,7 @@ Review of the derivative's specification
        then the RTL freeze, then the outline. It gives the chain counts of
        the frozen RTL.
      - The utilization check on the final layout of the frozen RTL, and
-       d16-signoff.
+       release-1.1-msk16.
    * - R16-18
      - Status bit 5 was labelled "A1 only", the interface did not say that
        line_cycles_max reads higher than on A1, and software cannot set bit
