@@ -67,3 +67,9 @@ max = 656
 [[goal]]
 figure = "bench_key_latency"
 max = 8
+
+# outline fixed at the derivative's RTL freeze: 2642.40 x 1761.48 um, 3:2, 56% utilization with spares
+[[goal]]
+figure = "die_area_um2"
+min = 4652500
+max = 4656500

@@ -11,12 +11,7 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# outline fixed at the derivative's RTL freeze: 2642.40 x 1761.48 um, 3:2, 56% utilization with
-# spares
-[[goal]]
-figure = "die_area_um2"
-min = 4652500
-max = 4656500
+# the outline's die-area goal, fixed at the derivative's RTL freeze, stands in the included limits
 
 [[mode]]
 name = "func"
