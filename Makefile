@@ -334,3 +334,4 @@ FORCE:
 include flow/handoff.mk
 include eco/a1.mk
 include msk16/msk16.mk
+include msk16/r2/r2.mk
