@@ -214,7 +214,7 @@ if { [info exists ::env(USED_CELLS)] && [file exists $::env(USED_CELLS)] } {
     if { [string trim $line] == "" } {
       continue
     }
-    if { ![regexp {^\s*(\S+)\s+(change1|change2)\s*$} $line -> name change] } {
+    if { ![regexp {^\s*(\S+)\s+(\w+)\s*$} $line -> name change] } {
       utl::error FLW 984 "$::env(USED_CELLS) line $number: $line"
     }
     set inst [$block findInst $name]

@@ -210,3 +210,18 @@ scheme = "synchroniser"
 from = ["u_reg_if.u_sorter_overflow_dst.ack"]
 to = ["u_sorter_overflow_src.u_ack_sync.stage1"]
 reason = "its four-phase acknowledge back into clk_core"
+
+# options, revision 2 only: spare flops of the reg_if and bridge clusters
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_reg_if_sdfrbpq_1_0", "spare_reg_if_sdfrbpq_1_1"]
+to = ["spare_bridge_sdfrbpq_1_0", "spare_bridge_sdfrbpq_1_1"]
+reason = "upper_boxes and keep_off_raster, static levels, each into a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2"]
+to = ["spare_reg_if_sdfrbpq_1_0", "spare_reg_if_sdfrbpq_1_1"]
+modes = ["func"]
+reason = "the option registers leave reset when the first of the two synchronized resets ends; when the core's ends first, reg_if is still in reset and blocks every access, so their data equals their output (0) and the release changes nothing"
