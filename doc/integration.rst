@@ -8,8 +8,8 @@ asynchronous clocks. It comes in two steppings, A0 and A1. A1 is a metal-only
 change of A0, so both have the same outline, pins, base layers and clock tree.
 Ports, registers and the behaviour at the pins are specified in the interface
 (Trough-MSK interface), and the design in the block plan (Trough-MSK block
-plan). The derivative trough_msk16 is a separate block with 16 boxes, given
-in the section trough_msk16.
+plan). The derivative trough_msk16 is a separate block with 16 boxes in two
+revisions, given in the section trough_msk16.
 
 Pins and supply
 ===============
@@ -171,6 +171,8 @@ passes the domain's two-stage synchronizer, so the domain leaves reset on the
 second rising edge of its clock after the pin rises. The resets may be
 asserted and released in any order and alone, and the effect of each alone is
 given in the interface (Trough-MSK interface, Reset of one domain alone).
+Revision 2 of trough_msk16 adds a rule for power-up (trough_msk16,
+Revision 2).
 Inside the block the path from each reset pin is bounded to one period of its
 clock. Descriptor SRAM contents survive every reset.
 
@@ -496,6 +498,79 @@ The chip can tell the derivative from A0 and A1 by reading the
 identification register, which is a constant. The derivative is a new
 layout, so no metal-only relation to A0 or A1 holds, and the chip's fill over
 it must be generated for its own layout (Metal fill).
+
+Revision 2
+----------
+
+Revision 2 of trough_msk16 is a metal-only stepping of the layout above, made
+with the spare cells already placed in it (Trough-MSK block plan,
+trough_msk16 revision 2). No cell is added, removed, moved or resized, so the
+outline, pins, supply grid, clock tree and every layer below Metal1 are
+revision 1's, and only the metal and via layers differ. It adds an option
+register at 0x805, and its identification register reads 0x00000210
+(Trough-MSK interface, Revision 2).
+
+==========================  ==========================  ==========================
+item                        revision 1                  revision 2
+==========================  ==========================  ==========================
+identification (0x804)      0x00000110                  0x00000210
+0x805                       reserved                    options
+boxes 12 to 15              keyed as their enable bits  keyed as their enable bits
+                            say                         say while upper_boxes is
+                                                        set
+crossings at column 1920    dropped before the sorter   dropped unless
+or beyond                                               keep_off_raster is set
+power-up                    resets in any order         rst_core_n and rst_ctl_n
+                                                        asserted together
+spare cells                 all unused                  those of the netlist edit
+                                                        used, the rest unused
+==========================  ==========================  ==========================
+
+The chip's software must read the revision code at 0x804 and use 0x805 only
+at revision 2 or later, because a write to 0x805 is ignored on revision 1.
+At power-up the chip must assert rst_core_n and rst_ctl_n together. The
+option bits clear only while both domains are in reset, so a power-up with
+one reset leaves them random, and the part can then key boxes 12 to 15 from
+random descriptors. After power-up the resets may be used alone as before.
+
+For the chip, revision 2 is trough_msk16 with a new metal mask set. Its
+masks below Metal1 are revision 1's, so a chip that moves from revision 1 to
+revision 2 and keeps its own layers below Metal1 needs new metal and via
+masks only. The chip's active and poly fill over the block must stay as for
+revision 1, and its metal fill over the block must be generated again, as
+for A1 (Metal fill).
+
+``make handoff`` writes revision 2's views into
+``build/msk16_r2/handoff/trough_msk16``, made as revision 1's from revision
+2's own final layout and constraints:
+
+======================  ====================================================
+view                    files
+======================  ====================================================
+database                ``trough_msk16.odb``
+layout                  ``trough_msk16.gds``
+abstract                ``trough_msk16.lef``
+Liberty models          ``trough_msk16_slow.lib``, ``trough_msk16_typ.lib``,
+                        ``trough_msk16_fast.lib``
+netlists                ``trough_msk16.v`` without supply pins,
+                        ``trough_msk16_pg.v`` with them
+parasitics              ``trough_msk16_rcnom.spef``,
+                        ``trough_msk16_rcmax.spef``,
+                        ``trough_msk16_rcmin.spef``
+constraints             ``trough_msk16_func.sdc``, ``trough_msk16_shift.sdc``
+spare map               ``trough_msk16_spares.csv``, every spare cell with
+                        the function that the netlist edit gives it, or
+                        unused
+======================  ====================================================
+
+Every view keeps the name trough_msk16 and the file names of revision 1, so
+the names do not tell the two revisions apart. The chip must take all views
+of the block from one revision and never mix views of revision 1 and
+revision 2, such as a netlist of one with the GDS of the other.
+
+No figure is given for revision 2 yet. Its timing, insertion delays and IR
+drop, and the cells and nets that the netlist edit uses, will come from its
+final layout.
 
 Open points
 ===========

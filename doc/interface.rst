@@ -16,8 +16,9 @@ two points: status bit 5 shows a sorter overflow, and crossings at column 1920
 or beyond are dropped, which changes the key at the right edge of the picture.
 The text marks what holds for A1 only. Everything else holds for both.
 
-The derivative trough_msk16 is A1 with four lanes. Its differences for
-software are given in the section trough_msk16 at the end.
+The derivative trough_msk16 is A1 with four lanes, and its revision 2 adds an
+option register. Their differences for software are given in the section
+trough_msk16 at the end.
 
 Ports
 =====
@@ -73,7 +74,8 @@ rst_ctl_n). Assertion acts at once, without a clock. Release passes a
 two-stage synchronizer, so the domain leaves reset on the second rising edge
 of its clock after the pin rises. The resets may be asserted and released in
 any order and alone. Their effects are given in the section Requests that
-meet.
+meet. Revision 2 of trough_msk16 adds a rule for power-up (Resets at
+revision 2).
 
 =====  =======  =========  ========================================
 mode   scan_en  scan_mode  clocks
@@ -308,21 +310,26 @@ Register map
 
 reg_addr is a word address of 12 bits, and every register is 32 bits wide.
 
-============  =================  ======  ===========  ===========
+============  =================  ======  ===========  ======================
 address       register           access  reset value  reset by
-============  =================  ======  ===========  ===========
+============  =================  ======  ===========  ======================
 0x000-0x1FF   descriptor window  RW      none         none
 0x200-0x7FF   reserved           RO      0x00000000
 0x800         control            RW      0x00000001   rst_ctl_n
 0x801         status             RO, RC  0x00000000   rst_ctl_n
 0x802         frame_count        RO      0x00000000   rst_ctl_n
 0x803         line_cycles        RC      0x00000000   rst_ctl_n
-0x804         identification     RO      0x00000110   none
-0x805-0xFFF   reserved           RO      0x00000000
-============  =================  ======  ===========  ===========
+0x804         identification     RO      0x00000110,  none
+                                         0x00000210
+0x805         options            RW      0x00000000   rst_ctl_n and
+                                                      rst_core_n together
+0x806-0xFFF   reserved           RO      0x00000000
+============  =================  ======  ===========  ======================
 
-The identification register exists in trough_msk16 only. In A0 and A1,
-0x804 is reserved and reads 0.
+The identification register exists in trough_msk16 only, where it reads
+0x00000110 in revision 1 and 0x00000210 in revision 2. In A0 and A1, 0x804 is
+reserved and reads 0. The options register exists in revision 2 of
+trough_msk16 only, and 0x805 is reserved in every other part.
 
 ======  =============================================================
 access  meaning
@@ -404,10 +411,9 @@ bits   field            access  reset  meaning
 4      flatten_overrun  RC      0      a frame start came during a run or its
                                        wait, and the run restarted from box 0
 5      sorter_overflow  RC      0      A1 and trough_msk16: a lane's sorter
-                                       dropped a crossing left of column
-                                       1920, negative columns included,
-                                       because all its 16 entries were taken.
-                                       Reads 0 in A0
+                                       dropped a crossing that it was
+                                       offered, because all its 16 entries
+                                       were taken. Reads 0 in A0
 31:6   reserved         RO      0
 =====  ===============  ======  =====  =======================================
 
@@ -427,7 +433,9 @@ In A1 sorter_overflow is set when a lane offers its sorter a crossing left of
 column 1920, negative columns included, while the sorter holds 16 crossings.
 That crossing is lost from the key. A crossing at column 1920 or beyond is
 dropped in any case and never sets the bit. A0 reads bit 5 as 0 and keeps the
-crossings beyond the raster.
+crossings beyond the raster. In revision 2 of trough_msk16 with
+keep_off_raster set, the lanes offer crossings at every column, so a crossing
+at column 1920 or beyond that finds the sorter full sets the bit as well.
 
 An overflow reaches clk_ctl through a four-phase handshake, and overflows in
 several lanes in one clk_core cycle make one event. Overflows that come while
@@ -495,17 +503,62 @@ count as the figure line_cycles with that limit.
 Identification (0x804, trough_msk16 only)
 -----------------------------------------
 
-=====  ========  ======  =====  ================================================
-bits   field     access  value  meaning
-=====  ========  ======  =====  ================================================
-7:0    boxes     RO      16     box count, 4 x LANES
-15:8   revision  RO      1      revision code of the derivative, 1 for the
-                                first revision
+=====  ========  ======  ======  ===============================================
+bits   field     access  value   meaning
+=====  ========  ======  ======  ===============================================
+7:0    boxes     RO      16      box count, 4 x LANES
+15:8   revision  RO      1 or 2  revision code of the derivative, 1 for
+                                 revision 1 and 2 for revision 2
 31:16  reserved  RO      0
-=====  ========  ======  =====  ================================================
+=====  ========  ======  ======  ===============================================
 
 The register is a constant, so it reads the same in the first access after
 rst_ctl_n as at any later time. A write is acknowledged and ignored.
+
+Options (0x805, trough_msk16 revision 2 only)
+---------------------------------------------
+
+=====  ===============  ======  =====  ========================================
+bits   field            access  reset  meaning
+=====  ===============  ======  =====  ========================================
+0      upper_boxes      RW      0      1 lets boxes 12 to 15 take part in the
+                                       keys as their enable bits say, 0 keeps
+                                       them out whatever their descriptors
+                                       hold. Also set by a descriptor write to
+                                       0x120 to 0x17F
+1      keep_off_raster  RW      0      0 drops crossings at column 1920 or
+                                       beyond before the sorter, as in A1. 1
+                                       sorts them as in A0
+31:2   reserved         RO      0
+=====  ===============  ======  =====  ========================================
+
+A write to 0x805 loads both bits from reg_wdata[1:0], so software that
+changes one bit writes the other with its current value. The write takes
+effect on the clk_ctl edge that asserts its reg_ack, and a read returns the two bits
+with 0 in bits 31:2. upper_boxes is also set by a descriptor write to any
+address from 0x120 to 0x17F, either half of any word of boxes 12 to 15, on
+the clk_ctl edge that asserts that write's reg_ack. A read of those words and
+a write to any other descriptor word leave it unchanged. Each bit reaches
+clk_core through a two-flop synchronizer a few clk_core cycles after the
+reg_ack.
+
+upper_boxes takes effect at the next run. The flattener reads it once for
+each of boxes 12 to 15, as it copies that box's attributes. A box that finds
+the bit clear is flattened as a disabled box, so its chords are invalid, its
+header carries enable 0 and it takes part in neither key. A run that waits or
+is active when the bit changes can copy each of boxes 12 to 15 under either
+value, so it may key some of them and not others. Every later run follows the
+new value. Software therefore changes upper_boxes as it changes a descriptor
+(Rewrite).
+
+keep_off_raster takes effect on each crossing as a lane offers it to its
+sorter. With the bit set, the right edge of the picture is keyed by A0's rule
+(Key output), and crossings at column 1920 or beyond take sorter entries
+(Status). Every line that a lane starts after the synchronized bit has changed
+follows the new rule. On a line that a lane is processing while it changes,
+each crossing at column 1920 or beyond is sorted or dropped on its own. That
+line can then show A0's rule in some boxes and A1's in others, and a box with
+several such crossings can close its span at any of them.
 
 Software sequences
 ==================
@@ -656,7 +709,8 @@ four crossing lanes, eight chord banks, four span buffers and one descriptor
 SRAM. It has the ports, clocks, port budgets, resets and register port of A1,
 with scan chain 4 on clk_pix instead of clk_core (Scan chains below).
 Crossings at column 1920 or beyond are dropped and status bit 5 shows a sorter
-overflow, both as in A1. Each lane still takes four boxes, and the 656-cycle
+overflow, both as in A1, and revision 2 can restore A0's rule at the right
+edge (Options). Each lane still takes four boxes, and the 656-cycle
 line limit is unchanged.
 
 For software it differs from A0 and A1 in these points:
@@ -666,15 +720,17 @@ For software it differs from A0 and A1 in these points:
   stored and read back but not used.
 * The initial load must also write the attributes of boxes 12 to 15, as 0
   for an unused box. Software written for A0 or A1 does not write them, so
-  after power-up trough_msk16 flattens and keys boxes 12 to 15 from random
-  descriptors. Software must read 0x804 before the initial load and load all
+  after power-up revision 1 flattens and keys boxes 12 to 15 from random
+  descriptors, and revision 2 keys them once upper_boxes is set. Software
+  must read 0x804 before the initial load and load all
   the boxes that its box count gives, 16 on trough_msk16.
 * line_cycles_max reads one cycle a box, 4 a line, higher than on A1 for the
   same boxes, because each box takes one cycle more in the lanes (Trough-MSK
   block plan, Derivative trough_msk16).
-* The identification register at 0x804 reads 0x00000110 (16 boxes, revision
-  code 1). A0 and A1 read 0 there, so a nonzero value identifies the
-  derivative and gives its box count.
+* The identification register at 0x804 reads 0x00000110 on revision 1 and
+  0x00000210 on revision 2 (16 boxes, revision code 1 or 2). A0 and A1 read 0
+  there, so a nonzero value identifies the derivative and gives its box count
+  and revision.
 
 Scan chains
 -----------
@@ -695,3 +751,110 @@ chain  clock     flops
 6      clk_pix   1,510
 7      clk_ctl   211
 =====  ========  =====
+
+Revision 2
+----------
+
+Revision 2 of trough_msk16 is a metal-only stepping of revision 1 (Trough-MSK
+block plan, trough_msk16 revision 2). It has the ports, clocks, port budgets
+and registers of revision 1 and adds the options register at 0x805
+(Options). With both option bits at 0 it keys boxes 0 to 11 and drops
+crossings at column 1920 or beyond, as A1 does.
+
+=======================  ==========  ======================
+part                     0x804       0x805
+=======================  ==========  ======================
+A0 and A1                0x00000000  reserved, reads 0
+trough_msk16 revision 1  0x00000110  reserved, reads 0
+trough_msk16 revision 2  0x00000210  options
+=======================  ==========  ======================
+
+Software tells the revisions apart by the revision code in bits 15:8 of 0x804
+and uses 0x805 only when the code is 2 or higher. On revision 1 a write to
+0x805 is acknowledged and ignored, so there a box is dropped by clearing its
+enable bit, and change 1 cannot be undone.
+
+Software written for an earlier part behaves as follows on revision 2:
+
+* Software written for A0 or A1 never addresses 0x805 and loads boxes 0 to 11
+  only. Out of reset upper_boxes is 0, so the part keys 12 boxes whatever
+  words 0x120 to 0x17F hold, with A1's rule at the right edge.
+* Software written for revision 1 loads all 16 boxes, and its writes to boxes
+  12 to 15 set upper_boxes, so the part keys 16 boxes without a write to
+  0x805.
+* A1's interface calls the words of boxes 12 to 15 stored and unused, and
+  0x805 reserved. Revision 2 gives both a meaning. A1 software that keeps
+  its own data in those words sets upper_boxes by writing them, and the part
+  then keys boxes 12 to 15 from that data. Such software must afterwards
+  write 0 to bit 0 of 0x805 or clear the enable bits of those boxes.
+
+Resets at revision 2
+--------------------
+
+The option bits are cleared by a reset of both domains together and kept by
+a reset of either domain alone, as the descriptor SRAM and the chords of the
+last run are kept. A domain is in reset from the assertion of its pin to the
+second rising edge of its clock after the pin rises (Resets and test modes).
+
+=================  ===========================================================
+reset              effect on the option bits
+=================  ===========================================================
+rst_core_n alone   Both bits keep their values, and 0x805 is read and written
+                   as usual during and after the reset. Their copies in
+                   clk_core read 0 during the reset and show the bits again
+                   from the fourth clk_core edge after the pin rises, before
+                   the sixth, from which a run can first start. The first run
+                   after the release and the lines after it therefore follow
+                   the kept bits.
+rst_ctl_n alone    Both bits and their copies in clk_core keep their values,
+                   so a run in progress and the keys go on under them. No
+                   access reaches 0x805 until the release.
+both together      Both bits clear as soon as both domains are in reset, in
+                   either order, and stay 0 until software sets them. This
+                   also holds when one pin is asserted while the other domain
+                   is still leaving reset. When the two domains are in reset
+                   together for only an instant, as when one pin is asserted
+                   at the moment the other domain leaves reset, the bits can
+                   either keep their values or clear.
+power-up           rst_core_n and rst_ctl_n must be asserted together, so
+                   that both bits start at 0. A power-up that asserts only
+                   one of them leaves the bits random.
+=================  ===========================================================
+
+0x804 and 0x805 are registers at 0x200 or above, so the first access after
+the release of rst_ctl_n takes exactly 1 cycle (Access latency), and
+rst_core_n does not delay an access to them. In the first access after any of
+these resets 0x804 reads 0x00000210. 0x805 reads the kept bits after a reset
+of one domain alone, and 0 after both together unless software has written it
+since.
+
+Requests that meet at revision 2
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - a write to 0x805 and a descriptor write to 0x120 to 0x17F
+     - They cannot complete in the same cycle, because the register port
+       takes one access at a time and a descriptor write holds it until its
+       reg_ack. upper_boxes takes the value of the later one. A descriptor
+       write after a write of 0 to 0x805 sets the bit again, and a write of
+       0 after the descriptor write clears it.
+   * - rst_ctl_n and a write to 0x805
+     - A write that has not been acknowledged when rst_ctl_n is asserted has
+       not changed the bits. If reg_req is still high after the release, the
+       write starts afresh.
+   * - rst_ctl_n and a descriptor write to 0x120 to 0x17F
+     - A write that has not been acknowledged when rst_ctl_n is asserted has
+       not set upper_boxes, though it may already have been performed in the
+       SRAM. The write that starts afresh after the release sets it. A write
+       that is acknowledged but not performed, after an access given up while
+       clk_core was stopped (Reset of the control domain during an access),
+       sets upper_boxes all the same.
+   * - rst_core_n and a descriptor write to 0x120 to 0x17F
+     - upper_boxes is set with the write's reg_ack. That comes after the
+       release, or during the reset for a write that clk_core completed just
+       before the assertion (Register port).

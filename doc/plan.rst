@@ -1227,3 +1227,210 @@ lanes and state one set of targets for it. They ask for no second block
 beside A0 and A1, and they say that the repository holds one design. The
 derivative takes A0's targets as they stand, and the customer has not yet
 confirmed that the larger switcher needs it with these targets.
+
+trough_msk16 revision 2
+=======================
+
+Revision 2 is a metal-only stepping of trough_msk16's final layout, made as
+A1 was made from A0 (A1 stepping). It uses only the spare cells placed in the
+derivative's layout, and no cell is added, removed, moved or resized, so its
+base layers are those of revision 1. Every view keeps the name
+``trough_msk16``. Revision 1 stays released, and its sources and build are
+left as they are.
+
+The stepping closes two hazards of the derivative. Software written for A1
+leaves boxes 12 to 15 random after power-up and revision 1 keys them, so a
+random intersect or subtract box can blank a whole key (design review,
+R16-11). Revision 1 also carries change 1 with no way back while its approval
+is open (design review, R16-1). Revision 2 adds an option register at 0x805
+with one bit for each hazard and raises the revision code at 0x804 to 2. Its
+behaviour at the ports is specified in the interface (Trough-MSK interface,
+Options and Revision 2).
+
+The RTL change is a patch of its own on the derivative's sources, which make
+applies to a copy of them. The model, the testbench, the test cases and the
+constraints take the matching changes in the same way. The netlist edit then
+builds the patched function from spare cells on revision 1's final database,
+and the changed nets are routed incrementally.
+
+Option register
+---------------
+
+reg_if holds the two option bits in clk_ctl flops, upper_boxes (bit 0) and
+keep_off_raster (bit 1). A write to 0x805 (options_hit) loads both from the
+write data. upper_boxes is also set in the cycle in which a descriptor write
+to the words of boxes 12 to 15 completes, with bridge_addr taken as a 9-bit
+word address:
+
+* upper_write = bridge_finish and bridge_write and 0x120 <= bridge_addr <=
+  0x17F
+
+A write to 0x805 in the same cycle would take priority, but the two cannot
+meet, because a descriptor write holds the register port until its reg_ack.
+
+upper_boxes acts where the flattener's sequencer copies a box's attributes
+from descriptor word 0. With lane the one-hot lane of the box being read, it
+forms
+
+* enable_bit = read_data[32] and (upper_boxes or not lane[LANES - 1])
+
+and enable_bit takes the place of the descriptor's enable bit in box_enable,
+which decides chord valid, and in bit 0 of the word written to the lane's
+attribute register. While upper_boxes is clear, each box of the fourth lane
+(boxes 12 to 15) is therefore flattened exactly as a disabled box. Its chords
+are written invalid and its header carries enable 0. The bit is sampled once
+for each box, when its attribute word arrives, so a change acts from the next
+run on.
+
+keep_off_raster acts on change 1's term in each lane's sorter:
+
+* in_raster = xc < 1920 (signed) or keep_off_raster
+
+With the bit set, crossings at column 1920 or beyond are offered to the
+sorter, take entries and count toward overflow as in A0, and one that finds
+all 16 entries taken sets sorter_overflow as in A1. The term lies ahead of the
+compare-and-shift loop, on the path from the queue's head register, so the
+loop keeps its cells and the 1.0 ns of setup slack reserved for a late change
+(Read path). The close of an open span at 32767 is unchanged.
+
+The revision code is raised to 2 in reg_if, and the spare cells build it as
+planned for the first metal stepping (Sources and name).
+
+Crossing and reset
+------------------
+
+Both bits pass into clk_core through one two-flop synchronizer of width 2
+(u_options_sync), reset to 0 by the core's synchronized reset. upper_boxes
+goes to the flattener and keep_off_raster to all four lanes. The bits have no
+joint meaning, so a skew between them does not matter. After rst_core_n
+rises, the synchronizer shows the bits from the fourth clk_core edge, before
+the sixth, from which a run can first start (Trough-MSK interface, Reset of
+one domain alone).
+
+The option flops take their asynchronous reset from
+
+* options_rst_n = ctl_rst_n or core_rst_n
+
+where ctl_rst_n and core_rst_n are the outputs of u_ctl_reset and
+u_core_reset. The bits therefore clear only while both domains are in reset,
+and a reset of one domain alone keeps them, as it keeps the descriptor SRAM
+and the chords of the last run. A bit that rst_ctl_n alone cleared would let
+a run in progress copy boxes 12 to 15 as disabled, and software written for
+revision 1, which never writes 0x805 and after the reset only clears
+flatten_hold again, would key 12 boxes from then on.
+
+A release of options_rst_n by u_ctl_reset is an ordinary synchronous release
+in clk_ctl. A release by the core reset reaches the clk_ctl flops
+asynchronously, but it can only happen while ctl_rst_n is still low. reg_if
+is then in reset, req_pin and bridge_req are 0, so neither a write to 0x805
+nor upper_write can occur, and the D input of each option flop equals its
+output, 0. A release inside the flops' recovery or removal window therefore
+cannot change them. This is the written reason for the reset crossing from
+u_core_reset to the option flops, which revision 2's constraints and
+sign-off configuration must carry together with u_options_sync.
+
+Spare cells and netlist edit
+----------------------------
+
+The derivative's spare clusters are all unused in revision 1. Each holds 16
+gates (three NAND2, three NOR2, two AND2, an OR2, an XOR2, two INV, a MUX2, an
+A21OI, an O21AI and a BUF_4) and its flops:
+
+================  ========  ==========  ================================
+cluster           clock     flops       place
+================  ========  ==========  ================================
+reg_if            clk_ctl   6           in reg_if
+bridge            clk_core  4           at the clk_core side of the
+                                        register bridge
+lane0 to lane3    clk_core  2 each      beside each lane's sorter
+grid0 to grid22   nearest   2 each      400 um grid over the rest of the
+                                        core
+================  ========  ==========  ================================
+
+The edit needs two clk_ctl flops for the option bits and four clk_core flops
+for u_options_sync, which the reg_if and bridge clusters hold. Its gates
+serve these functions:
+
+* the decode of 0x805 and of 0x804 and the write qualification, formed from
+  the address, request and write pin registers, because read_strobe and
+  status_read are the only strobes of reg_if kept by name
+* the range decode of 0x120 to 0x17F, qualified by bridge_finish and
+  bridge_write
+* the next state of both option flops and the OR2 of their reset
+* read data bits 0 and 1 for 0x805, and bits 8 and 9 for the revision code
+* the gate on the enable bit in the flattener's sequencer
+* a gate on the insert enable in each lane, and a BUF_4 that drives the
+  synchronized keep_off_raster over its long net to the four lanes
+
+An estimate from the RTL put these at about 50 gates, against the 32 gates of
+the reg_if and bridge clusters. The edit finds most of the terms that it
+needs already in the netlist (the read strobe without a finishing bridge
+access, the decode of the local page, identification_hit), and takes 38 gates
+and 6 flops: 16 gates in reg_if, 14 in the bridge cluster, 2 in grid20 and 3
+in grid21 (about 300 um west of reg_if), and 3 in the lanes' clusters with a
+BUF_4 in lane3 (Run record "trough_msk16 revision 2 netlist edit"). The reset pins of the two clk_ctl flops move from the reg_if
+cluster's reset to the OR2, which is the one place where the edit changes a
+spare flop's reset. Every other spare flop keeps its clock, reset and scan
+connections, and each new register takes its RTL name on the output net of
+its flop, as in A1 (Registers).
+
+The edit is tabulated cell by cell before the ECO script is written, in Run
+record "trough_msk16 revision 2 netlist edit". The table gives for every
+spare cell the RTL signal that it forms and its inputs, for every pin of a
+revision 1 cell that moves its old and new net, and for each cluster its
+distance to the logic that it joins and the timing of its new paths. If the
+clusters cannot hold both functions, the table shows why and the stepping
+stops there, and neither function is dropped.
+
+Sign-off
+--------
+
+Revision 2 is signed off by the whole sign-off command with its own
+configuration, ``signoff/trough_msk16_r2.toml`` (name trough_msk16-r2). It
+includes the locked limits of trough_msk16, the die-area goal of the outline
+among them. Its frozen table starts from revision 1's final DEF and holds the
+base layers, placement, clock tree, ports, pins, pin order and outline.
+Goals of 0 cells added, removed, resized and moved hold the metal-only rule,
+fill and tie cells included. The goal on rerouted nets is set from the
+edit's own net count once the edit is routed, with its reason.
+
+As for A1 (Sign-off of A1), the project's own checks add the XOR of revision
+2's merged GDS with revision 1's on every layer below Metal1, which must be
+empty, the equivalence of the final netlist with the patched RTL, the scan
+shift through every chain and the read-back of the hand-off views under the
+name trough_msk16.
+
+Verification
+------------
+
+The verification of revision 2 takes the derivative's cases and adds those
+below, each with the outcome that it checks. Every case that writes 0x805
+reads the revision code at 0x804 first, and reg_port, whose write of all ones
+to 0x805 expects a reserved address, changes with the bench's patch.
+
+* A1's load sequence from a random start, with boxes 12 to 15 left random.
+  The keys equal those of the model at 12 boxes.
+* Revision 1's load of 16 boxes without a write to 0x805. All 16 boxes are
+  keyed.
+* upper_boxes written 0 after that load. The keys hold 12 boxes from the next
+  run.
+* A1 software that writes its own data into the words of boxes 12 to 15,
+  which sets upper_boxes.
+* right_edge with keep_off_raster set. The keys follow A0's rule, and the
+  crossings at column 1920 or beyond take sorter entries and count toward
+  sorter_overflow.
+* keep_off_raster changed while lines run. Every line started after the
+  change follows the new rule.
+* rst_ctl_n alone in mid-run with 16 boxes, after which 16 boxes stay keyed,
+  rst_core_n alone, after which both bits are kept, and both resets
+  together, which clear both bits.
+* An access to 0x805 and one to 0x804 in the first cycle after each of these
+  resets ends.
+
+Release
+-------
+
+Release 1.2 holds A0, A1, trough_msk16 revision 1 and revision 2. One
+``make signoff`` from a clean checkout builds all four and must give SIGNOFF
+PASS for each, with every own check passing. The final DEFs of A0, A1 and
+revision 1 must be byte-equal to those of Release 1.1.
