@@ -53,12 +53,13 @@ checks_derivative: check_final check_scan check_x check_targets check_pins check
 	  $(BUILD)/equivalence_final
 include msk16/handoff.mk
 
-# make handoff writes the derivative's views after A0's and A1's
+# make handoff writes the derivative's views, revision 1's and revision 2's, after A0's and A1's
 ifeq ($(DESIGN),trough_msk)
 .PHONY: handoff_derivative
 handoff: handoff_derivative
 handoff_derivative:
 	$(MAKE) --no-print-directory msk16_handoff msk16_check_views msk16_check_views_self_test
+	$(MAKE) --no-print-directory r2_handoff r2_check_views
 endif
 
 # pictures of the derivative: the floorplan of its routed layout, and the congestion of its

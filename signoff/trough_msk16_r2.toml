@@ -33,10 +33,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# set from the edit's own net count once the netlist edit is routed
+# The edit touches 97 nets, and its incremental routing moved 7 neighbours (104 rerouted in
+# the first trial sign-off). 110 holds the change to its own nets and a few neighbours.
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 110
 
 # the outline's die-area goal, fixed at the derivative's RTL freeze, stands in the included limits
 
