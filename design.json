@@ -72,6 +72,7 @@
   "bench": {
     "top": "trough_msk_tb",
     "files": [
+      "tb/chord_fault_pkg.sv",
       "tb/trough_msk_tb.sv"
     ],
     "inc": [],

@@ -12,7 +12,7 @@ A1_LOGS     := $(A1_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
 A1_SIGNOFF  := $(BUILD)/$(DESIGN)_a1
 
 # change 1 first, since change 2 takes its offered crossing
-A1_PATCHES  := eco/drop_off_raster.patch eco/sorter_overflow.patch eco/fault_runs.patch
+A1_PATCHES  := eco/drop_off_raster.patch eco/sorter_overflow.patch
 A1_STEPS    ?= change1 change2
 A1_SOURCES   = $(shell git ls-files rtl tb model tests constraints design.json 2>/dev/null || \
 	find rtl tb model tests constraints design.json -type f)

@@ -1,6 +1,6 @@
 diff -ruN a0/model/check_model.py c1/model/check_model.py
---- a0/model/check_model.py	2026-12-21 19:51:02.000000000 +0000
-+++ c1/model/check_model.py	2026-12-21 20:01:03.855905297 +0000
+--- a0/model/check_model.py	2026-12-22 13:53:18.642506393 +0000
++++ c1/model/check_model.py	2026-12-22 13:53:18.644579455 +0000
 @@ -156,6 +156,27 @@
      def eight_crossings(chords, line):
          return original["box_crossings"](chords, line)[:8]
@@ -43,9 +43,9 @@ diff -ruN a0/model/check_model.py c1/model/check_model.py
  
  
 diff -ruN a0/model/trough_model.py c1/model/trough_model.py
---- a0/model/trough_model.py	2026-12-21 19:51:02.000000000 +0000
-+++ c1/model/trough_model.py	2026-12-21 19:59:47.298331052 +0000
-@@ -189,14 +189,17 @@
+--- a0/model/trough_model.py	2026-12-22 13:53:18.652212560 +0000
++++ c1/model/trough_model.py	2026-12-22 13:53:18.654264863 +0000
+@@ -193,14 +193,17 @@
  
  
  def box_crossings(chords, line):
@@ -66,8 +66,8 @@ diff -ruN a0/model/trough_model.py c1/model/trough_model.py
          while position > 0 and kept[position - 1][0] > column:
              position -= 1
 diff -ruN a0/rtl/lane_sorter.sv c1/rtl/lane_sorter.sv
---- a0/rtl/lane_sorter.sv	2026-12-21 19:51:02.000000000 +0000
-+++ c1/rtl/lane_sorter.sv	2026-12-21 19:53:12.615967742 +0000
+--- a0/rtl/lane_sorter.sv	2026-12-22 13:53:18.661945596 +0000
++++ c1/rtl/lane_sorter.sv	2026-12-22 13:53:18.663980016 +0000
 @@ -12,10 +12,14 @@
  
    localparam int DEPTH = 16;
@@ -86,18 +86,18 @@ diff -ruN a0/rtl/lane_sorter.sv c1/rtl/lane_sorter.sv
    // entries behind the new crossing
    logic [DEPTH-1:0] behind;
 diff -ruN a0/tb/trough_msk_tb.sv c1/tb/trough_msk_tb.sv
---- a0/tb/trough_msk_tb.sv	2026-12-21 20:43:16.865116358 +0000
-+++ c1/tb/trough_msk_tb.sv	2026-12-21 20:50:07.928709574 +0000
-@@ -89,6 +89,8 @@
+--- a0/tb/trough_msk_tb.sv	2026-12-22 13:53:18.671523432 +0000
++++ c1/tb/trough_msk_tb.sv	2026-12-22 13:53:18.673716970 +0000
+@@ -93,6 +93,8 @@
  
    logic [63:0] memory [0:MEMORY_WORDS-1];
    string       test_name;
 +  string       case_folder;
 +  string       case_file;
+   int          fault_base;
+   int          fault_count;
    int          program_base;
-   int          video_base;
-   int          video_entries;
-@@ -603,13 +605,18 @@
+@@ -665,19 +667,23 @@
        test_name = "";
        fail("no +test=NAME given");
      end
@@ -116,11 +116,18 @@ diff -ruN a0/tb/trough_msk_tb.sv c1/tb/trough_msk_tb.sv
 -      fail($sformatf("tests/cases/%s.hex is missing or has no header", test_name));
 +      fail($sformatf("%s is missing or has no header", case_file));
      end
-     fork
-       watchdog(real'(memory[4]));
+     fault_base = int'(memory[6]);
+     fault_count = int'(memory[7]);
+     if (fault_count > chord_fault_pkg::ENTRIES || (fault_count > 0 && fault_base <= keys_base)) begin
+-      fail($sformatf("tests/cases/%s.hex has a fault table of %0d entries at word %0d", test_name, fault_count,
+-                     fault_base));
++      fail($sformatf("%s has a fault table of %0d entries at word %0d", case_file, fault_count, fault_base));
+     end
+ 
+     // fault words for the chord bank models
 diff -ruN a0/tests/cases/README.rst c1/tests/cases/README.rst
---- a0/tests/cases/README.rst	2026-12-21 19:51:02.000000000 +0000
-+++ c1/tests/cases/README.rst	2026-12-21 21:01:02.410026021 +0000
+--- a0/tests/cases/README.rst	2026-12-22 13:53:18.681715779 +0000
++++ c1/tests/cases/README.rst	2026-12-22 13:53:18.683766209 +0000
 @@ -4,10 +4,11 @@
  
  The block testbench (trough_msk_tb) runs one case for each +test=NAME. The
@@ -137,23 +144,37 @@ diff -ruN a0/tests/cases/README.rst c1/tests/cases/README.rst
  
      python3 model/make_cases.py
  
-@@ -50,7 +51,12 @@
+@@ -50,14 +51,19 @@
  right_edge      a box from x 1800 to 2100 at softness code 4 (full key up to
                  column 1919), the left edge, equal crossings, zero-width
                  spans, boxes above line 0 and below line 2047 across the line
--                2047 wrap, and tall boxes with long chords from vid_line 100
+-                2047 wrap, and tall boxes with long chords from vid_line 100.
+-                Fault words give boxes 3 and 10 seven and eight spans on lines
+-                2041 to 2044 (14 to 16 crossings), with spans that start at
+-                the odd column where the one before ends, one-column spans
+-                among them, an eighth span that runs to column 1919 and one
+-                that ends at column 1950, and leave the last span of boxes 0,
+-                4 and 9 (one in each lane) open on lines 2042 and 2043 with an
+-                odd number of crossings
 +                2047 wrap, and tall boxes with long chords from vid_line 100,
 +                then a rewrite to boxes in every lane whose right crossing
 +                lies from column 1920 up to their ramp width beyond it, so
 +                that their spans stay open to 32767 under both fill rules,
 +                with crossings at exactly 1919 and 1920 (edges at x 1919,
-+                1919.5, 1919.625 and 1920)
++                1919.5, 1919.625 and 1920). Fault words give boxes 3 and 10
++                seven and eight spans on lines 2041 to 2044 (14 to 16
++                crossings), with spans that start at the odd column where the
++                one before ends, one-column spans among them, an eighth span
++                that runs to column 1919, and one left open by a crossing at
++                column 1950, and leave the last span of boxes 0, 4 and 9 (one
++                in each lane) open on lines 2042 and 2043 with an odd number
++                of crossings
  reg_port        reserved and read-only registers, descriptor halves, reg_req
                  held one and two cycles after reg_ack, during a late_line
                  sweep, and a line 20 clocks long whose successor is held in
 diff -ruN a0/tests/cases/cases.json c1/tests/cases/cases.json
---- a0/tests/cases/cases.json	2026-12-21 19:51:02.000000000 +0000
-+++ c1/tests/cases/cases.json	2026-12-21 20:00:31.137408599 +0000
+--- a0/tests/cases/cases.json	2026-12-22 13:53:18.691640845 +0000
++++ c1/tests/cases/cases.json	2026-12-22 13:53:18.693838731 +0000
 @@ -104,6 +104,20 @@
        },
        {"shape": ["rect", 400, -5, 900, 1], "keys": "a", "softness": 2}
@@ -175,7 +196,7 @@ diff -ruN a0/tests/cases/cases.json c1/tests/cases/cases.json
      "hold_a": [
        {"shape": ["rect", 200, 21, 800, 22], "keys": "a", "softness": 1},
        null,
-@@ -545,7 +559,13 @@
+@@ -566,7 +580,13 @@
        "frames": [
          {"lines": 26, "at": [[24, 0, [["status"], ["frame_count"], ["line_cycles", 0, 656]]]]},
          {"lines": 14, "vid_frame": false, "first_line": 2040},
@@ -191,9 +212,9 @@ diff -ruN a0/tests/cases/cases.json c1/tests/cases/cases.json
        "after": [["status"], ["frame_count"]]
      },
 diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
---- a0/tests/cases/right_edge.hex	2026-12-21 19:51:02.000000000 +0000
-+++ c1/tests/cases/right_edge.hex	2026-12-21 20:19:22.862298376 +0000
-@@ -1,11 +1,11 @@
+--- a0/tests/cases/right_edge.hex	2026-12-22 13:53:18.701706665 +0000
++++ c1/tests/cases/right_edge.hex	2026-12-22 13:53:18.703842786 +0000
+@@ -1,12 +1,12 @@
  // generated by model/make_cases.py from tests/cases/cases.json, case right_edge
  @0
  0000000000000010
@@ -202,14 +223,16 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
 -00000000000001b9
 -0000000000000d05
 -0000000000000131
+-0000000000000761
 +0000000000000241
 +0000000000000059
 +00000000000002f3
 +0000000000000f89
 +0000000000000231
- 0000000000000000
- 0000000000000000
++00000000000009cb
+ 0000000000000085
  @10
+ 0100100000000111
 @@ -307,12 +307,268 @@
  0280200000000001
  0b00000000000290
@@ -481,9 +504,9 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
  000000000044c800
  0000000000000000
 @@ -434,6 +690,64 @@
- 000000000000021a
+ 0000000000000596
  000080000044c077
- 0000000000000223
+ 000000000000059f
 +0000c0000044c800
 +0000000000000000
 +0000c0000044c001
@@ -527,25 +550,25 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
 +0000c0000044c014
 +0000000000000000
 +0000c0000044c015
-+000000000000022c
++00000000000005a8
 +0000c0000044c016
-+0000000000000247
++00000000000005c3
 +0000c0000044c017
-+0000000000000256
++00000000000005d2
 +0000c0000044c018
-+00000000000002a0
++000000000000061c
 +0000c0000044c019
-+00000000000002c3
++000000000000063f
 +0000c0000044c01a
-+0000000000000305
++0000000000000681
 +0000c0000044c01b
-+0000000000000327
++00000000000006a3
 +0000c0000044c01c
-+000000000000033c
++00000000000006b8
  0003c00000000000
  000034ffffffffff
  000001f03fffffff
-@@ -990,3 +1304,307 @@
+@@ -1882,6 +2196,310 @@
  00000500000fffff
  0000010000000200
  0001910000000000
@@ -853,3 +876,6 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
 +000001fffff10060
 +000001fffff00020
 +000005fffff00000
+ 0000000000000000
+ 0000003200ff5feb
+ 0000000000000100

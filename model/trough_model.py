@@ -159,13 +159,17 @@ def chord_location(box, chord):
 class Chords:
     """What one complete flattening run leaves: the lanes' attribute registers and chord banks."""
 
-    def __init__(self, descriptor):
-        """Words after those of box BOXES - 1 are only stored, never flattened."""
+    def __init__(self, descriptor, overwritten=None):
+        """Words after those of box BOXES - 1 are only stored, never flattened. overwritten maps
+        (box, chord) to a word that replaces the flattener's own after every run."""
         assert len(descriptor) >= BOXES * WORDS_PER_BOX
+        overwritten = overwritten or {}
         self.attributes = []
         self.chords = []
         for box in range(BOXES):
             value, chords = flatten_box(descriptor[WORDS_PER_BOX * box:WORDS_PER_BOX * (box + 1)])
+            for chord in range(CHORDS_PER_BOX):
+                chords[chord] = overwritten.get((box, chord), chords[chord])
             self.attributes.append(value)
             self.chords.append([decode_chord(word) for word in chords])
         self.cache = {}

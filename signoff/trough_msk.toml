@@ -20,8 +20,10 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the chord banks take the bench's model, which stores a case's fault words in place of the flattener's
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

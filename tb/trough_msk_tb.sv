@@ -93,6 +93,8 @@ module trough_msk_tb;
 
   logic [63:0] memory [0:MEMORY_WORDS-1];
   string       test_name;
+  int          fault_base;
+  int          fault_count;
   int          program_base;
   int          video_base;
   int          video_entries;
@@ -647,8 +649,15 @@ module trough_msk_tb;
     latency_max = 0;
     lines_checked = 0;
     lines_exact = 0;
+    fault_base = 0;
+    fault_count = 0;
     for (int index = 0; index < 8; index++) begin
       memory[index] = '0;
+    end
+    chord_fault_pkg::count = 0;
+    for (int entry = 0; entry < chord_fault_pkg::ENTRIES; entry++) begin
+      chord_fault_pkg::applied[entry] = 1'b0;
+      chord_fault_pkg::reads[entry] = 0;
     end
 
     verbose = $test$plusargs("verbose");
@@ -664,6 +673,20 @@ module trough_msk_tb;
     if (program_base != 16 || video_base <= program_base || keys_base < video_base) begin
       fail($sformatf("tests/cases/%s.hex is missing or has no header", test_name));
     end
+    fault_base = int'(memory[6]);
+    fault_count = int'(memory[7]);
+    if (fault_count > chord_fault_pkg::ENTRIES || (fault_count > 0 && fault_base <= keys_base)) begin
+      fail($sformatf("tests/cases/%s.hex has a fault table of %0d entries at word %0d", test_name, fault_count,
+                     fault_base));
+    end
+
+    // fault words for the chord bank models
+    for (int entry = 0; entry < fault_count; entry++) begin
+      chord_fault_pkg::place[entry] = memory[fault_base + 2 * entry][11:0];
+      chord_fault_pkg::word[entry] = memory[fault_base + 2 * entry + 1];
+    end
+    chord_fault_pkg::count = fault_count;
+
     fork
       watchdog(real'(memory[4]));
       drive_video();
@@ -708,6 +731,13 @@ module trough_msk_tb;
         OP_END: begin
           wait (video_done === 1'b1);
           finish_line();
+          for (int entry = 0; entry < fault_count; entry++) begin
+            if (!chord_fault_pkg::applied[entry]) begin
+              fail($sformatf("fault word %0d (lane %0d bank %0d address %0d) never replaced a chord word", entry,
+                             memory[fault_base + 2 * entry][11:9], memory[fault_base + 2 * entry][8],
+                             memory[fault_base + 2 * entry][7:0]));
+            end
+          end
           break;
         end
         OP_WRITE: access(1'b1, address, data, rdata);
