@@ -140,7 +140,7 @@ HANDOFF_DIR := $(R2_DIR)/handoff
 $(eval $(call handoff_rules,$(DESIGN),$(R2_FINAL),$(R2_SRC)/constraints))
 HANDOFF_DIR := $(SAVED_HANDOFF_DIR)
 
-.PHONY: r2_handoff r2_check_views r2_endpoints r2_checks r2_signoff r2_ci
+.PHONY: r2_handoff r2_check_views r2_endpoints r2_checks r2_check_x r2_signoff r2_ci
 r2_handoff: $(R2_HANDOFF_VIEWS)
 
 # the spare-cell map, with the cells that the edit took
@@ -183,8 +183,20 @@ r2_checks: $(FINAL_DIR)/$(DESIGN).gds $(R2_FINAL)/$(DESIGN).gds
 	DESIGN_JSON=$(R2_DIR)/design.json LANES=$(LANES) tools/equivalence.sh $(R2_FINAL)/$(DESIGN).def \
 	  $(R2_DIR)/equivalence
 
+# four-state simulation of the synthesized netlist: no control output unknown after reset
+r2_check_x: $(R2_SYNTH)/$(DESIGN).v
+	WORK=$(R2_DIR)/checks/xcheck SIM_EXE=$(SIM_EXE) DESIGN_JSON=$(R2_DIR)/design.json \
+	XCHECK_TB=$(R2_SRC)/tb/xcheck_tb.sv TOP=$(DESIGN) TOP_FILE=$(filter %/$(DESIGN).sv,$(R2_RTL)) \
+	scripts/xcheck.sh $(R2_SYNTH)/$(DESIGN).v
+
 # the whole sign-off of revision 2
 r2_signoff: views r2_views
 	signoff run signoff/trough_msk16_r2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/r2
+
+# revision 2's share of make ci: its bench with coverage and mutants on the patched RTL, and
+# every bench run from random starts
+r2_ci:
+	signoff run signoff/trough_msk16_r2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_r2
+	SIM_EXE=$(SIM_EXE) WORK=$(R2_DIR)/random_start scripts/random_start.sh $(R2_DIR)/design.json
 
 endif
