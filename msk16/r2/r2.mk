@@ -8,7 +8,7 @@ else
 R2_DIR     := $(MSK16_DIR)_r2
 endif
 R2_SRC     := $(R2_DIR)/src
-R2_PATCHES := msk16/r2/options.patch
+R2_PATCHES := msk16/r2/options.patch msk16/r2/options_bench.patch
 R2_RTL      = $(shell $(MSK16_FILES) $(R2_DIR)/design.json)
 R2_SDC      = $(abspath $(R2_SRC))/constraints/trough_msk.sdc
 
