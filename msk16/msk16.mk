@@ -4,7 +4,7 @@
 MSK16_DIR     := $(BUILD)/msk16
 MSK16_SRC     := $(MSK16_DIR)/src
 MSK16_PATCHES := msk16/four_lanes.patch msk16/scan_chains.patch msk16/miss_register.patch msk16/crossing_stage.patch \
-                 msk16/boxes16.patch msk16/identification.patch
+                 msk16/boxes16.patch msk16/identification.patch msk16/bench_findings.patch
 MSK16_SDC      = $(abspath $(MSK16_SRC))/constraints/trough_msk.sdc
 MSK16_FILES    = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 
