@@ -31,6 +31,7 @@ trough_msk-a1,timed_endpoints,47205
 trough_msk-a1,wire_length_um,3.06259e+06
 trough_msk16,bench_key_latency,6
 trough_msk16,bench_line_cycles,309
+trough_msk16,bench_run_cycles,20663
 trough_msk16,cell_area_um2,1.40102e+06
 trough_msk16,core_area_um2,4.55955e+06
 trough_msk16,die_area_um2,4.65453e+06
