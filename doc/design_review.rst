@@ -14,7 +14,12 @@ the requirements, the block plan and the interface alone (F1 to F13). The
 cases that were worked through while A1 was planned are listed with that
 review (T1 to T5). The derivative trough_msk16 was reviewed before its work
 began (D1 to D5) and again from its specification (R16-1 to R16-18), and both
-reviews are in the section Fourth review: trough_msk16.
+reviews are in the section Fourth review: trough_msk16. Its metal stepping,
+revision 2, was reviewed before its work began (V1 to V4) and again from its
+specification (W1 to W13), in the section Fifth review: trough_msk16
+revision 2. The findings of the review of Release 1.1 (F8 to F12) are in the
+section Review of Release 1.1; they continue the numbering of the review of
+Release 1.0, not that of the third review.
 
 Serious findings would have given a wrong key, a lost or false status event,
 or a block that cannot be built or changed as planned. Minor findings are
@@ -290,7 +295,11 @@ Review of the first pass
      - right_edge and the fault runs (status_events, reset_core and
        reset_ctl), in the mutant run of A1's sign-off of Release 1.0. A1's
        right_edge now also puts fault words on lines 2041 to 2044, which give
-       boxes 3 and 10 fourteen and sixteen crossings, and catches 98 and 108.
+       boxes 3 and 10 fourteen and sixteen crossings, and catches 98 and 108. Since Release 1.1 A0's own right_edge
+       carries those fault words, with the bench's chord bank model, and
+       adds odd-count fault lines that leave one box in each lane with an
+       open span, so A0's bench catches 98, 104 and 108 (row F12 of the
+       review of Release 1.1).
 
 Third review: A1 stepping
 =========================
@@ -755,8 +764,9 @@ Review of the derivative's specification
        reset, can start a run only from the sixth, so it always meets the
        synchronized value.
      - reset_core: rst_core_n during a run and in the blanking, with the
-       keys checked until the next run. No run places a frame start in the
-       first clk_core cycles after the release.
+       keys checked until the next run. Since the review of Release 1.1
+       (F10) reset_core also places a vid_frame inside an rst_core_n pulse,
+       with flatten_hold clear and set.
    * - R16-13
      - Case C1. The first access after a release took "a few cycles" more,
        which no test can check, and the start edge of a reg_req held across
@@ -768,9 +778,9 @@ Review of the derivative's specification
        or 11 for the descriptor window, and 6 from the first clk_ctl edge
        for a descriptor access that waited through rst_core_n.
      - reset_core, reset_pix and reset_ctl make accesses in the first
-       clk_ctl cycle after each release and check their data. The testbench
-       does not time accesses within 16 clk_ctl cycles of a reset, so these
-       bounds are derived from the RTL and no run checks them.
+       clk_ctl cycle after each release and check their data. Since the
+       review of Release 1.1 (F9) every run times these first accesses
+       against the bounds.
    * - R16-14
      - The run length at 16 boxes was not shown, only its budget of 18.9
        cycles a chord.
@@ -778,7 +788,8 @@ Review of the derivative's specification
      - The block plan says how the run at 16 boxes is checked. The reference
        model expects a run's chords on every line requested 20 strobes after
        its frame start or later, so frame_wrap fails when a run takes longer.
-       No run prints the run length, which stays unmeasured.
+       Since the review of Release 1.1 (F11) workload prints the run length
+       as FIGURE run_cycles.
      - frame_wrap, with 16 boxes on line 21 across two frame wraps, and the
        status reads of workload and frame_wrap with flatten_overrun clear.
    * - R16-15
@@ -824,3 +835,281 @@ Review of the derivative's specification
        in simulation only.
      - status_events, with fault words in a box of every lane and the
        overflow probes. No scan pattern is aimed at the overflow logic.
+
+Review of Release 1.1
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F8
+     - Survivor 27 of trough_msk16 (lane 0's clock-gate enable stuck at 1)
+       was described as changing only power, but the plan specifies that each
+       lane's clock is gated while the lane is idle, and no test checked it.
+     - medium
+     - The bench's chord bank model counts the rising edges at each bank's
+       clock, which is the lane's gated clock. workload opens a 3 us window
+       in each frame in which the plan has every lane idle, requires at
+       least 256 edges at every bank since the window before, and no edge
+       inside it. The generator refuses a window that is not idle, and the
+       bench fails one that opens within 600 pixel clocks of a strobe.
+     - workload (derivative and revision 2). Mutant 27 is caught: "clock of
+       lane 0 bank 0 rose 399 times in 3000 ns while every lane was idle".
+       The derivative's mutants read 30/30 and 20/20 with this bench.
+   * - F9
+     - The interface bounds the first access after each release (R16-13), but
+       no run timed it.
+     - medium
+     - Every run times the first access after each release against the
+       interface's bounds: 1 clk_ctl cycle for a register, 8 or 11 for the
+       descriptor window after rst_ctl_n, and 6 from the first clk_ctl edge
+       for a descriptor access that waited through rst_core_n. An access
+       that no rule can time fails the run. Each bound tightened by one
+       fails, except the descriptor bounds of 8, whose worst case seen is 7
+       after rst_ctl_n and 6 after rst_core_n.
+     - reset_core, reset_pix, reset_ctl (derivative and revision 2). The
+       9-cycle bound for an access during a run is not checked separately.
+   * - F10
+     - No run placed a frame start in the first clk_core cycles after
+       rst_core_n ends (R16-12).
+     - medium
+     - reset_core places a vid_frame inside a 300 ns rst_core_n pulse, once
+       with flatten_hold clear (the run starts, lines are zero until it
+       ends, then keyed) and once with it set (no run, flattening 0 and
+       hold_taken 1).
+     - reset_core. A copy of the RTL without the frame-start synchronizer
+       fails it. Only one vid_frame position is run.
+   * - F11
+     - The run length at 16 boxes was not measured (R16-14).
+     - medium
+     - workload measures it at the ports and prints FIGURE run_cycles, and
+       fails above 39,400 clk_core cycles.
+     - workload: 20,663 cycles (the derivative's sign-off record).
+   * - F12
+     - A0's control mutants 98, 104 and 108 survived, because no input at
+       A0's ports gives a box a seventh or eighth span or leaves a span open.
+     - medium
+     - A0's bench takes the chord bank model and the fault words that A1's
+       bench patch had brought, and right_edge adds odd-count fault lines
+       that leave one box in each lane with an open span. A0's RTL and
+       layout are unchanged, and the fault words stand in for an input that
+       A0's ports cannot give.
+     - right_edge. A0's mutants read 30/30 and 20/20 (were 17/20); A0's
+       record figures are unchanged.
+
+Fifth review: trough_msk16 revision 2
+=====================================
+
+Revision 2 was reviewed twice. One review of its plan, from the
+requirements, the block plan and the derivative's specification and
+interface as built, worked the software, reset, crossing and spare-cell cases
+before the work began (V1 to V4). A second review, from the requirements,
+the block plan and the interface alone, worked cases through the
+specification of revision 2 (W1 to W13). Both use serious, medium and minor.
+Testbench runs named here are those of revision 2's testbench, which is the
+derivative's with ``msk16/r2/options_bench.patch`` applied.
+
+Planning review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V1
+     - A pulse on rst_ctl_n in mid-run cleared both option bits. The run went
+       on, copied boxes 12 to 15 with the bit at 0 and keyed 12 boxes, and
+       software written for revision 1, which only clears flatten_hold again,
+       kept 12 boxes from then on.
+     - serious
+     - The bits survive a reset of one domain alone and clear only while
+       both are in reset. Their reset is a spare OR2 of the two synchronized
+       resets, and the release by the core reset is a reset crossing with a
+       written reason in the constraints and the sign-off configuration.
+     - reset_ctl (rst_ctl_n alone in a run's first line with 16 boxes:
+       0x805 reads 3 in the first cycle after the release and 16 boxes stay
+       keyed), reset_core (0x805 kept across rst_core_n), power_up (both
+       together clear it).
+   * - V2
+     - The plan said that the same software runs on revisions 1 and 2, but a
+       write of 0 to 0x805 that drops boxes 12 to 15 on revision 2 is ignored
+       on revision 1, which keeps keying a subtract box.
+     - serious
+     - Software reads the revision code at 0x804 and uses 0x805 only at
+       revision 2 or later. On revision 1 it clears a box's enable bit.
+     - The interface (Revision 2). Every case reads 0x804 before it writes
+       0x805, and the bench fails a run that writes 0x805 first.
+   * - V3
+     - A1's interface calls the words of boxes 12 to 15 stored and unused, so
+       A1 software that keeps its own data there sets upper_boxes, and
+       reg_port wrote all ones to 0x805 expecting a reserved address.
+     - medium
+     - The interface states that revision 2 gives those words and 0x805 a
+       meaning, and revision 2's bench patch changes reg_port.
+     - reg_port (all ones written to 0x805 read back as 0x00000003, 0x806
+       as the reserved address), power_up (stale words in boxes 12 to 15 set
+       upper_boxes) and disable_box.
+   * - V4
+     - The spare budget of 20 to 30 gates was about half of what the function
+       needs counted from the RTL, while reg_if and bridge hold 32 gates and
+       the grid has no point in the north strip.
+     - medium
+     - The upper-box set uses a range decode, and the edit was tabulated
+       cell by cell before the ECO script. It takes 38 gates and 6 flops,
+       with 5 gates in grid20 and grid21.
+     - Run records "trough_msk16 revision 2 netlist edit" and "trough_msk16
+       revision 2 ECO"; the sign-off run of revision 2.
+
+Specification review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - W1
+     - A1's interface lets software write the reserved address 0x805. A
+       register test that writes all ones there on revision 2 sets both
+       option bits, so A1 software keys boxes 12 to 15 from random words and
+       uses A0's rule at the right edge.
+     - serious
+     - Not fixed in the block. The proposed write key would change the
+       register that the plan defines, after its netlist edit was settled.
+       The interface and the integration notes state the outcome and that
+       software for revision 2 writes 0x805 after such a test. The hazard
+       stays open for unchanged A1 software that writes reserved addresses.
+     - reg_port shows the outcome (0x805 reads 0x00000003 after all ones).
+       No case runs A1's load after such a write.
+   * - W2
+     - A warm reset of both domains clears both bits, so revision 1 software
+       that only clears flatten_hold afterwards keys 12 boxes on revision 2
+       where revision 1 keys 16. Two pulses that put the domains in reset at
+       overlapping times do the same.
+     - serious
+     - Not fixed, because no metal-only change can tell a warm reset from a
+       power-up, and the option bits must start at 0 after power-up. The
+       interface and the integration notes state the outcome and the
+       software rule.
+     - power_up (rst_ctl_n inside an rst_core_n pulse clears 0x805, read as
+       the first access after the release). The clock-stopped variant is not
+       run.
+   * - W3
+     - A1 software that keeps scratch data in, or runs a memory test over,
+       the words of boxes 12 to 15 sets upper_boxes, which can key a
+       full-screen box, while the plan said that revision 2 closes the
+       hazard of R16-11.
+     - medium
+     - The interface limits the claim to A1 software that writes neither
+       0x805 nor those words, and states the outcome for the rest. The
+       narrower decode on the attribute halves was not taken, for the reason
+       of W1.
+     - power_up: words written into boxes 12 to 15 set upper_boxes, then 0
+       is written to 0x805 and A1's load keys 12 boxes.
+   * - W4
+     - The rule that power-up asserts both resets together is new against
+       revision 1, which allowed any order, and a board that breaks it
+       leaves the option bits random.
+     - medium
+     - The integration notes state the rule as a condition for moving a
+       board from revision 1 to revision 2, the exit from scan test
+       included, and what software sees when it is broken. A broken
+       sequence gives random bits and is not tested.
+     - power_up, with both resets asserted together.
+   * - W5
+     - The assertion of rst_ctl_n reaches the option flops' data through the
+       pin registers asynchronously, so a write whose reg_ack was due on the
+       next edge may or may not change the bits.
+     - medium
+     - The interface states that outcome for a write to 0x805 and for a
+       descriptor write to 0x120 to 0x17F. The crossing is the same kind as
+       every other asynchronous assertion of rst_ctl_n, whose port path the
+       constraints bound.
+     - None. No case asserts rst_ctl_n in the cycle before a reg_ack of
+       0x805.
+   * - W6
+     - The specification named no net of revision 1 for change 1's term, the
+       enable bit or the last lane, so a gate placed after the split into
+       insert enable and overflow, or on the SRAM's read path, would have
+       broken the function or the timing.
+     - medium
+     - The nets are found by function in revision 1's final netlist, and the
+       gate in each lane sits ahead of the split, so overflow follows the
+       option. The enable bit is taken from the descriptor's capture flop,
+       and register reads keep the ungated path.
+     - Run record "trough_msk16 revision 2 netlist edit"; equivalence of
+       the final netlist with the patched RTL.
+   * - W7
+     - The interface gave "a few clk_core cycles" for a change of
+       keep_off_raster, which the ports cannot check.
+     - medium
+     - The interface bounds it at the ports: three clk_core periods after
+       the reg_ack edge, with the lines that follow each rule.
+     - right_edge: the bit set while an empty line is sorted and cleared
+       while line 25 is sorted; lines 21 to 24 are checked under A0's rule,
+       26 to 28 under A1's, and line 25 is left unchecked.
+   * - W8
+     - A flattened box gives at most 12 crossings a line, so right_edge with
+       keep_off_raster set could not show that off-raster crossings fill the
+       sorter and set sorter_overflow.
+     - medium
+     - right_edge puts fault words that give a box 18 crossings on line
+       2046, two of them at columns 1925 and 1930, with keep_off_raster set.
+       Two are lost, and sorter_overflow is read set and then clear.
+     - right_edge.
+   * - W9
+     - Revision 2's own checks left out the four-state check.
+     - medium
+     - make signoff runs the four-state check on revision 2's netlist.
+       check_scan_clocks is not repeated, because revision 2 keeps revision
+       1's placement, scan chains and scan constraints.
+     - The four-state check on revision 2's synthesized netlist.
+   * - W10
+     - The verification list left several rows of the interface's
+       requests-that-meet table untested.
+     - medium
+     - Partly. reset_core, reset_pix and reset_ctl access 0x804 and 0x805
+       first after each release, and reset_core keeps the bits across
+       rst_core_n alone. No case cuts a write to 0x805 or to boxes 12 to 15
+       with rst_ctl_n, meets a late reg_ack with rst_core_n, asserts one
+       reset while the other domain leaves reset, or runs the workload with
+       keep_off_raster set.
+     - reset_core, reset_pix, reset_ctl. The rest is listed as open in the
+       README.
+   * - W11
+     - The goal on rerouted nets was to be set from the result that it
+       checks.
+     - minor
+     - The goal is the edit's own 97 nets from its table with an allowance
+       of 13 neighbours (110). The trial run rerouted 104.
+     - The sign-off run of revision 2.
+   * - W12
+     - A request held past its reg_ack with a new address and data could load
+       0x805 again.
+     - minor
+     - No change. The write strobe is qualified by armed, which falls after
+       the access's strobe and rises only when reg_req falls, so the bits
+       load once for each access.
+     - reg_port, which holds reg_req past its reg_ack.
+   * - W13
+     - The plan said that a change of upper_boxes acts from the next run on,
+       where the interface lets a run in progress copy boxes 12 to 15 under
+       either value.
+     - minor
+     - The plan follows the interface.
+     - None, wording.

@@ -532,6 +532,23 @@ At power-up the chip must assert rst_core_n and rst_ctl_n together. The
 option bits clear only while both domains are in reset, so a power-up with
 one reset leaves them random, and the part can then key boxes 12 to 15 from
 random descriptors. After power-up the resets may be used alone as before.
+Revision 1 allowed the resets in any order, so a board that moves from
+revision 1 to revision 2 must be checked for this rule, also for the exit from
+scan test. Where it is broken, software sees random option bits until it
+writes 0x805.
+
+Three uses of the register port that were harmless on A1 and revision 1 act
+on revision 2 (Trough-MSK interface, Revision 2):
+
+* a register test that writes the reserved address 0x805 sets both option
+  bits;
+* a write to the words of boxes 12 to 15, also by a memory test over the
+  descriptor window, sets upper_boxes;
+* a warm reset of both domains clears both bits, after which software
+  written for revision 1 keys 12 boxes until it writes boxes 12 to 15 or
+  0x805 again.
+
+Software for revision 2 writes 0x805 after any of them.
 
 For the chip, revision 2 is trough_msk16 with a new metal mask set. Its
 masks below Metal1 are revision 1's, so a chip that moves from revision 1 to

@@ -560,6 +560,13 @@ each crossing at column 1920 or beyond is sorted or dropped on its own. That
 line can then show A0's rule in some boxes and A1's in others, and a box with
 several such crossings can close its span at any of them.
 
+At the ports, the synchronized bit changes within three clk_core periods
+(22.6 ns) of the clk_ctl edge that asserts the write's reg_ack. Every line
+requested by a vid_line_start that comes 22.6 ns or more after that edge
+follows the new rule, every line whose lanes finished before that edge
+follows the old rule, and only the line that the lanes process across it can
+mix the two.
+
 Software sequences
 ==================
 
@@ -776,9 +783,15 @@ enable bit, and change 1 cannot be undone.
 
 Software written for an earlier part behaves as follows on revision 2:
 
-* Software written for A0 or A1 never addresses 0x805 and loads boxes 0 to 11
-  only. Out of reset upper_boxes is 0, so the part keys 12 boxes whatever
-  words 0x120 to 0x17F hold, with A1's rule at the right edge.
+* Software written for A0 or A1 that loads boxes 0 to 11 only and never
+  writes 0x805 or the words 0x120 to 0x17F keys 12 boxes out of a reset of
+  both domains, whatever those words hold, with A1's rule at the right edge.
+* A1's interface allows a write to the reserved address 0x805, which it
+  ignores. On revision 2 such a write, for example by a register test that
+  writes all ones, sets both option bits, so boxes 12 to 15 are keyed from
+  whatever their words hold and the right edge follows A0's rule. A memory
+  test over the descriptor window sets upper_boxes in the same way. Software
+  that does either must write 0 to 0x805 afterwards on revision 2.
 * Software written for revision 1 loads all 16 boxes, and its writes to boxes
   12 to 15 set upper_boxes, so the part keys 16 boxes without a write to
   0x805.
@@ -791,9 +804,16 @@ Software written for an earlier part behaves as follows on revision 2:
 Resets at revision 2
 --------------------
 
-The option bits are cleared by a reset of both domains together and kept by
-a reset of either domain alone, as the descriptor SRAM and the chords of the
-last run are kept. A domain is in reset from the assertion of its pin to the
+The option bits are cleared by a reset of the core and control domains
+together and kept by a reset of either alone, as the descriptor SRAM and the
+chords of the last run are kept. rst_pix_n does not reach them. After a
+reset of both domains, also a warm reset of the chip, boxes 12 to 15 are
+keyed again only once software writes one of their words or 0x805. Software
+written for revision 1 that only clears flatten_hold after such a reset keys
+12 boxes on revision 2 where revision 1 keys 16. The same holds when the two
+domains are in reset at overlapping times although their pins were not, as
+with rst_core_n pulsed while clk_core is stopped and rst_ctl_n pulsed before
+clk_core runs again. A domain is in reset from the assertion of its pin to the
 second rising edge of its clock after the pin rises (Resets and test modes).
 
 =================  ===========================================================
@@ -844,13 +864,17 @@ Requests that meet at revision 2
        write after a write of 0 to 0x805 sets the bit again, and a write of
        0 after the descriptor write clears it.
    * - rst_ctl_n and a write to 0x805
-     - A write that has not been acknowledged when rst_ctl_n is asserted has
-       not changed the bits. If reg_req is still high after the release, the
-       write starts afresh.
+     - A write whose reg_ack would have come two or more clk_ctl edges after
+       the assertion has not changed the bits. One whose reg_ack was due on
+       the first clk_ctl edge after the assertion may or may not have
+       changed them, because the assertion reaches the pin registers
+       asynchronously. If reg_req is still high after the release, the write
+       starts afresh.
    * - rst_ctl_n and a descriptor write to 0x120 to 0x17F
-     - A write that has not been acknowledged when rst_ctl_n is asserted has
-       not set upper_boxes, though it may already have been performed in the
-       SRAM. The write that starts afresh after the release sets it. A write
+     - A write whose reg_ack would have come two or more clk_ctl edges after
+       the assertion has not set upper_boxes, though it may already have been
+       performed in the SRAM. One whose reg_ack was due on the first edge may
+       or may not have set it. The write that starts afresh after the release sets it. A write
        that is acknowledged but not performed, after an access given up while
        clk_core was stopped (Reset of the control domain during an access),
        sets upper_boxes all the same.

@@ -1198,10 +1198,14 @@ strobe's pin register at three lanes and 6 at four. The workload run reports
 FIGURE key_latency 6, two clocks inside the budget of 8 (Sizes and margins).
 
 A run flattens all 16 boxes, enabled or not, and must end within 39,400
-cycles, waiting included (Flattener). No testbench run prints the length of
-a run, so it is checked rather than measured. The reference model expects a
-run's chords on every line requested 20 strobes or more after its frame
-start, and frame_wrap, whose 16 boxes lie on line 21, fails when a run at 16
+cycles, waiting included (Flattener). The workload run measures it at the
+ports, from the pixel clock edge that samples vid_frame to the acknowledge of
+the first frame count read that shows the run, and prints FIGURE run_cycles.
+It read 20,663 (bench_run_cycles in the derivative's sign-off record, written
+at commit e150603), which overstates the run by at most about 27 cycles of
+polling, and the run fails above 39,400. The reference model expects a run's
+chords on every line requested 20 strobes or more after its frame start, and
+frame_wrap, whose 16 boxes lie on line 21, fails when a run at 16
 boxes takes longer. The status reads of workload and frame_wrap also find
 flatten_overrun clear.
 
@@ -1279,8 +1283,9 @@ which decides chord valid, and in bit 0 of the word written to the lane's
 attribute register. While upper_boxes is clear, each box of the fourth lane
 (boxes 12 to 15) is therefore flattened exactly as a disabled box. Its chords
 are written invalid and its header carries enable 0. The bit is sampled once
-for each box, when its attribute word arrives, so a change acts from the next
-run on.
+for each box, when its attribute word arrives, so a run that waits or is
+active when the bit changes can copy each of boxes 12 to 15 under either
+value, and every later run follows the new value.
 
 keep_off_raster acts on change 1's term in each lane's sorter:
 
@@ -1359,8 +1364,10 @@ serve these functions:
 * the next state of both option flops and the OR2 of their reset
 * read data bits 0 and 1 for 0x805, and bits 8 and 9 for the revision code
 * the gate on the enable bit in the flattener's sequencer
-* a gate on the insert enable in each lane, and a BUF_4 that drives the
-  synchronized keep_off_raster over its long net to the four lanes
+* a gate on change 1's term in each lane, ahead of the point where the offered
+  crossing splits into the insert enable and the overflow term, so that both
+  follow keep_off_raster, and a BUF_4 that drives the synchronized
+  keep_off_raster over its long net to the four lanes
 
 An estimate from the RTL put these at about 50 gates, against the 32 gates of
 the reg_if and bridge clusters. The edit finds most of the terms that it
