@@ -750,7 +750,9 @@ Review of the derivative's specification
        for A0 or A1, because no guard in the block, such as a box limit that
        resets to 12, was added.
      - power_up loads all 16 boxes before it clears flatten_hold. No run
-       starts the derivative with A1's load sequence.
+       starts the derivative with A1's load sequence. Revision 2 closes the
+       hazard (Fifth review), and its power_up starts with A1's load
+       sequence.
    * - R16-12
      - Case C4. The reset value of the flatten_hold synchronizer in clk_core
        was not stated, and "hold_taken reads 1 during rst_core_n since no
@@ -1019,8 +1021,11 @@ Specification review
        0x805 nor those words, and states the outcome for the rest. The
        narrower decode on the attribute halves was not taken, for the reason
        of W1.
-     - power_up: words written into boxes 12 to 15 set upper_boxes, then 0
-       is written to 0x805 and A1's load keys 12 boxes.
+     - power_up: it starts with A1's load sequence right after power-up,
+       0x805 never written, and keys 12 boxes whatever boxes 12 to 15 hold
+       (random in the random-start and gate runs); later, words written into
+       boxes 12 to 15 set upper_boxes, 0 is written to 0x805 and A1's load
+       keys 12 boxes again.
    * - W4
      - The rule that power-up asserts both resets together is new against
        revision 1, which allowed any order, and a board that breaks it
