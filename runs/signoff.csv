@@ -45,3 +45,19 @@ trough_msk16,setup_slack_ns,1.17953
 trough_msk16,synth_cells,67271
 trough_msk16,timed_endpoints,60265
 trough_msk16,wire_length_um,4.01833e+06
+trough_msk16-r2,bench_key_latency,6
+trough_msk16-r2,bench_line_cycles,309
+trough_msk16-r2,bench_run_cycles,20663
+trough_msk16-r2,cell_area_um2,1.40102e+06
+trough_msk16-r2,core_area_um2,4.55955e+06
+trough_msk16-r2,die_area_um2,4.65453e+06
+trough_msk16-r2,excepted_endpoints,10106
+trough_msk16-r2,exceptions,52
+trough_msk16-r2,hold_slack_ns,0.066772
+trough_msk16-r2,max_delays_ns,40.986
+trough_msk16-r2,period_ns,7.518
+trough_msk16-r2,power_mw,17.8159
+trough_msk16-r2,setup_slack_ns,1.17953
+trough_msk16-r2,synth_cells,67568
+trough_msk16-r2,timed_endpoints,60277
+trough_msk16-r2,wire_length_um,4.03685e+06
