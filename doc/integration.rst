@@ -585,9 +585,13 @@ the names do not tell the two revisions apart. The chip must take all views
 of the block from one revision and never mix views of revision 1 and
 revision 2, such as a netlist of one with the GDS of the other.
 
-No figure is given for revision 2 yet. Its timing, insertion delays and IR
-drop, and the cells and nets that the netlist edit uses, will come from its
-final layout.
+Revision 2's sign-off figures equal revision 1's within their last digit:
+clk_core +1.179 ns, clk_pix +2.421 ns and clk_ctl +8.485 ns of setup at the
+slow corner, +0.077, +0.067 and +0.089 ns of hold at the fast corner, 0.073%
+of static IR drop and 17.82 mW on the workload (run release-1.2-r2, Run record
+"Release 1.2"). The netlist edit uses 44 spare cells and reroutes 104 nets
+(Run record "trough_msk16 revision 2 netlist edit"). The clock trees are
+revision 1's, so the insertion delays above hold for revision 2.
 
 Open points
 ===========

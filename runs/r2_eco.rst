@@ -20,7 +20,7 @@ steps then extract the layout and write its DEF, netlist and GDS
 
 A trial sign-off of the layout (``--only
 frozen,equiv,crossings,slack,clocks,electrical,sdc,constrained,exceptions``,
-run r2-trial at commit c3103a8 before its last constraint change) read 0
+run r2-eco-trial at commit c3103a8 with the ECO files not yet committed, before its last constraint change) read 0
 cells added, removed, resized or moved and 104 nets rerouted, the 97 of the
 edit and 7 neighbours that the router moved. The goal on rerouted nets is set
 to 110 from that count. The same run failed one item::

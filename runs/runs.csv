@@ -46,6 +46,10 @@ release-1.1-msk16,2026-12-22,73586e1,signoff,4,79323,57.1,1.180,2.421,8.485,0.00
 release-1.1-A0-release,2026-12-22,45e8776,signoff,3,63868,57.0,0.935,1.469,8.566,0.000,0.069,0,0,1106080,release_1_1.rst
 release-1.1-A1-release,2026-12-22,45e8776,signoff,3,63868,57.0,0.935,1.469,8.579,0.000,0.069,0,0,1106080,release_1_1.rst
 release-1.1-msk16-release,2026-12-22,45e8776,signoff,4,79323,57.1,1.180,2.421,8.485,0.000,0.067,0,0,1401016,release_1_1.rst
-r2-eco-trial,2026-12-22,c3103a8+,signoff-partial,4,79323,57.1,1.180,,,0.000,0.067,,0,1401016,r2_eco.rst
-r2-signoff-trial,2026-12-22,d9bee26+,signoff,4,79323,57.1,1.180,,,0.000,0.067,0,0,1401016,r2_eco.rst
-r2-record,2026-12-22,388110b+,signoff,4,79323,57.1,1.180,,,0.000,0.067,0,0,1401016,release_1_2.rst
+r2-eco-trial,2026-12-22,c3103a8+,signoff-partial,4,79323,57.1,1.180,2.421,8.485,0.000,0.067,,0,1401016,r2_eco.rst
+r2-signoff-trial,2026-12-22,d9bee26+,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,r2_eco.rst
+r2-record,2026-12-22,388110b+,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_2.rst
+release-1.2-A0,2026-12-22,779dd63,signoff,3,63868,57.0,0.935,1.468,8.566,0.000,0.069,0,0,1106080,release_1_2.rst
+release-1.2-A1,2026-12-22,779dd63,signoff,3,63868,57.0,0.935,1.468,8.579,0.000,0.069,0,0,1106080,release_1_2.rst
+release-1.2-msk16,2026-12-22,779dd63,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_2.rst
+release-1.2-r2,2026-12-22,779dd63,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_2.rst
