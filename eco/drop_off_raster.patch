@@ -1,7 +1,8 @@
-diff -ruN a0/model/check_model.py c1/model/check_model.py
---- a0/model/check_model.py	2026-12-22 13:53:18.642506393 +0000
-+++ c1/model/check_model.py	2026-12-22 13:53:18.644579455 +0000
-@@ -156,6 +156,27 @@
+diff --git a/model/check_model.py b/model/check_model.py
+index 39db84c..780f7b2 100644
+--- a/model/check_model.py
++++ b/model/check_model.py
+@@ -156,6 +156,27 @@ def variants():
      def eight_crossings(chords, line):
          return original["box_crossings"](chords, line)[:8]
  
@@ -29,7 +30,7 @@ diff -ruN a0/model/check_model.py c1/model/check_model.py
      def add_wrapping(key, value, operation):
          if operation == model.ADD:
              return (key + value) & 1023
-@@ -185,8 +206,11 @@
+@@ -185,8 +206,11 @@ def variants():
          ("fill rules swapped", None, {"box_spans": fill_rules_swapped}),
          ("key A and key B swapped", None, {"pack_pairs": keys_swapped}),
          ("zero-width spans dropped", "a zero-width span keys no column", {"box_spans": zero_width_dropped}),
@@ -42,10 +43,11 @@ diff -ruN a0/model/check_model.py c1/model/check_model.py
      ]
  
  
-diff -ruN a0/model/trough_model.py c1/model/trough_model.py
---- a0/model/trough_model.py	2026-12-22 13:53:18.652212560 +0000
-+++ c1/model/trough_model.py	2026-12-22 13:53:18.654264863 +0000
-@@ -193,14 +193,17 @@
+diff --git a/model/trough_model.py b/model/trough_model.py
+index 1e5dc29..2f29d7a 100644
+--- a/model/trough_model.py
++++ b/model/trough_model.py
+@@ -204,14 +204,17 @@ def crossing_column(chord, line):
  
  
  def box_crossings(chords, line):
@@ -65,10 +67,11 @@ diff -ruN a0/model/trough_model.py c1/model/trough_model.py
          position = len(kept)
          while position > 0 and kept[position - 1][0] > column:
              position -= 1
-diff -ruN a0/rtl/lane_sorter.sv c1/rtl/lane_sorter.sv
---- a0/rtl/lane_sorter.sv	2026-12-22 13:53:18.661945596 +0000
-+++ c1/rtl/lane_sorter.sv	2026-12-22 13:53:18.663980016 +0000
-@@ -12,10 +12,14 @@
+diff --git a/rtl/lane_sorter.sv b/rtl/lane_sorter.sv
+index 05a6db4..b67905c 100644
+--- a/rtl/lane_sorter.sv
++++ b/rtl/lane_sorter.sv
+@@ -12,10 +12,14 @@ module lane_sorter (
  
    localparam int DEPTH = 16;
  
@@ -85,10 +88,11 @@ diff -ruN a0/rtl/lane_sorter.sv c1/rtl/lane_sorter.sv
  
    // entries behind the new crossing
    logic [DEPTH-1:0] behind;
-diff -ruN a0/tb/trough_msk_tb.sv c1/tb/trough_msk_tb.sv
---- a0/tb/trough_msk_tb.sv	2026-12-22 13:53:18.671523432 +0000
-+++ c1/tb/trough_msk_tb.sv	2026-12-22 13:53:18.673716970 +0000
-@@ -93,6 +93,8 @@
+diff --git a/tb/trough_msk_tb.sv b/tb/trough_msk_tb.sv
+index ac19864..15d2983 100644
+--- a/tb/trough_msk_tb.sv
++++ b/tb/trough_msk_tb.sv
+@@ -93,6 +93,8 @@ module trough_msk_tb;
  
    logic [63:0] memory [0:MEMORY_WORDS-1];
    string       test_name;
@@ -97,7 +101,7 @@ diff -ruN a0/tb/trough_msk_tb.sv c1/tb/trough_msk_tb.sv
    int          fault_base;
    int          fault_count;
    int          program_base;
-@@ -665,19 +667,23 @@
+@@ -665,19 +667,23 @@ module trough_msk_tb;
        test_name = "";
        fail("no +test=NAME given");
      end
@@ -125,10 +129,11 @@ diff -ruN a0/tb/trough_msk_tb.sv c1/tb/trough_msk_tb.sv
      end
  
      // fault words for the chord bank models
-diff -ruN a0/tests/cases/README.rst c1/tests/cases/README.rst
---- a0/tests/cases/README.rst	2026-12-22 13:53:18.681715779 +0000
-+++ c1/tests/cases/README.rst	2026-12-22 13:53:18.683766209 +0000
-@@ -4,10 +4,11 @@
+diff --git a/tests/cases/README.rst b/tests/cases/README.rst
+index 269fbca..3e544f5 100644
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -4,10 +4,11 @@ Testbench cases
  
  The block testbench (trough_msk_tb) runs one case for each +test=NAME. The
  case file NAME.hex in this folder holds the register program, the video
@@ -144,39 +149,44 @@ diff -ruN a0/tests/cases/README.rst c1/tests/cases/README.rst
  
      python3 model/make_cases.py
  
-@@ -50,14 +51,19 @@
+@@ -52,16 +53,21 @@ hold_rewrite    a box rewritten across a frame start with flatten_hold, with
  right_edge      a box from x 1800 to 2100 at softness code 4 (full key up to
                  column 1919), the left edge, equal crossings, zero-width
                  spans, boxes above line 0 and below line 2047 across the line
 -                2047 wrap, and tall boxes with long chords from vid_line 100.
--                Fault words give boxes 3 and 10 seven and eight spans on lines
+-                Boxes 3 and 10 are V shapes whose tips reach lines 2045 and
+-                2046, and fault words in place of every chord that crosses
+-                lines 2041 to 2045 give them seven and eight spans on lines
 -                2041 to 2044 (14 to 16 crossings), with spans that start at
 -                the odd column where the one before ends, one-column spans
 -                among them, an eighth span that runs to column 1919 and one
--                that ends at column 1950, and leave the last span of boxes 0,
--                4 and 9 (one in each lane) open on lines 2042 and 2043 with an
--                odd number of crossings
+-                that ends at column 1950. Fault words leave the last span of
+-                boxes 3, 6 and 10 (one in each lane) open on lines 2045 and 110
+-                with an odd number of crossings
 +                2047 wrap, and tall boxes with long chords from vid_line 100,
 +                then a rewrite to boxes in every lane whose right crossing
 +                lies from column 1920 up to their ramp width beyond it, so
 +                that their spans stay open to 32767 under both fill rules,
 +                with crossings at exactly 1919 and 1920 (edges at x 1919,
-+                1919.5, 1919.625 and 1920). Fault words give boxes 3 and 10
-+                seven and eight spans on lines 2041 to 2044 (14 to 16
-+                crossings), with spans that start at the odd column where the
-+                one before ends, one-column spans among them, an eighth span
-+                that runs to column 1919, and one left open by a crossing at
-+                column 1950, and leave the last span of boxes 0, 4 and 9 (one
-+                in each lane) open on lines 2042 and 2043 with an odd number
-+                of crossings
++                1919.5, 1919.625 and 1920). Boxes 3 and 10 are V shapes whose
++                tips reach lines 2045 and 2046, and fault words in place of
++                every chord that crosses lines 2041 to 2045 give them seven
++                and eight spans on lines 2041 to 2044 (14 to 16 crossings),
++                with spans that start at the odd column where the one before
++                ends, one-column spans among them, an eighth span that runs to
++                column 1919, and one left open by a crossing at column 1950.
++                Fault words leave the last span of boxes 3, 6 and 10 (one in
++                each lane) open on lines 2045 and 110 with an odd number of
++                crossings
  reg_port        reserved and read-only registers, descriptor halves, reg_req
                  held one and two cycles after reg_ack, during a late_line
                  sweep, and a line 20 clocks long whose successor is held in
-diff -ruN a0/tests/cases/cases.json c1/tests/cases/cases.json
---- a0/tests/cases/cases.json	2026-12-22 13:53:18.691640845 +0000
-+++ c1/tests/cases/cases.json	2026-12-22 13:53:18.693838731 +0000
-@@ -104,6 +104,20 @@
-       },
+diff --git a/tests/cases/cases.json b/tests/cases/cases.json
+index f37a84f..7a03a6b 100644
+--- a/tests/cases/cases.json
++++ b/tests/cases/cases.json
+@@ -84,6 +84,20 @@
+       {"shape": ["vee", 1200, 1300, 1400, 2014.625, 2046.625], "keys": "a", "softness": 6},
        {"shape": ["rect", 400, -5, 900, 1], "keys": "a", "softness": 2}
      ],
 +    "edge_drop": [
@@ -196,7 +206,7 @@ diff -ruN a0/tests/cases/cases.json c1/tests/cases/cases.json
      "hold_a": [
        {"shape": ["rect", 200, 21, 800, 22], "keys": "a", "softness": 1},
        null,
-@@ -566,7 +580,13 @@
+@@ -586,7 +600,13 @@
        "frames": [
          {"lines": 26, "at": [[24, 0, [["status"], ["frame_count"], ["line_cycles", 0, 656]]]]},
          {"lines": 14, "vid_frame": false, "first_line": 2040},
@@ -211,9 +221,10 @@ diff -ruN a0/tests/cases/cases.json c1/tests/cases/cases.json
        ],
        "after": [["status"], ["frame_count"]]
      },
-diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
---- a0/tests/cases/right_edge.hex	2026-12-22 13:53:18.701706665 +0000
-+++ c1/tests/cases/right_edge.hex	2026-12-22 13:53:18.703842786 +0000
+diff --git a/tests/cases/right_edge.hex b/tests/cases/right_edge.hex
+index fe80143..f183d33 100644
+--- a/tests/cases/right_edge.hex
++++ b/tests/cases/right_edge.hex
 @@ -1,12 +1,12 @@
  // generated by model/make_cases.py from tests/cases/cases.json, case right_edge
  @0
@@ -223,13 +234,13 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
 -00000000000001b9
 -0000000000000d05
 -0000000000000131
--0000000000000761
+-00000000000007a6
 +0000000000000241
 +0000000000000059
 +00000000000002f3
 +0000000000000f89
 +0000000000000231
-+00000000000009cb
++00000000000009f3
  0000000000000085
  @10
  0100100000000111
@@ -504,9 +515,9 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
  000000000044c800
  0000000000000000
 @@ -434,6 +690,64 @@
- 0000000000000596
+ 00000000000005db
  000080000044c077
- 000000000000059f
+ 00000000000005e4
 +0000c0000044c800
 +0000000000000000
 +0000c0000044c001
@@ -550,25 +561,25 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
 +0000c0000044c014
 +0000000000000000
 +0000c0000044c015
-+00000000000005a8
++00000000000005ed
 +0000c0000044c016
-+00000000000005c3
++0000000000000608
 +0000c0000044c017
-+00000000000005d2
++0000000000000617
 +0000c0000044c018
-+000000000000061c
++0000000000000661
 +0000c0000044c019
-+000000000000063f
++0000000000000684
 +0000c0000044c01a
-+0000000000000681
++00000000000006a9
 +0000c0000044c01b
-+00000000000006a3
++00000000000006cb
 +0000c0000044c01c
-+00000000000006b8
++00000000000006e0
  0003c00000000000
- 000034ffffffffff
- 000001f03fffffff
-@@ -1882,6 +2196,310 @@
+ 000034fffff00000
+ 000001f03ff00000
+@@ -1951,6 +2265,281 @@
  00000500000fffff
  0000010000000200
  0001910000000000
@@ -756,39 +767,10 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
 +00000100000f03b0
 +00000100000f83d0
 +00000100000ffff0
-+00000100000fffff
-+00000100000f83f0
-+00000100000f03d0
-+00000100000e83b0
-+00000100000e0390
-+00000100000d8370
-+00000100000d0350
-+00000120040c8330
-+00000110080c0310
-+00000100000b82f0
-+00000100000b02d0
-+00000100000a82b0
-+00000100000a0290
-+0000010000098270
-+0000010000090250
-+0000010000088230
-+0000010000080210
-+00000100000781f0
-+00000100000701d0
-+00000100000681b0
-+0000010000060190
-+0000010000058170
-+0000010000050150
-+0000010000048130
-+0000010000040110
-+00000100000380f0
-+00000100000300d0
-+00000100000280b0
-+0000010000020090
-+0000010000018070
-+0000010000010050
-+0000010000008030
-+0000010000000010
++00000700000fffff
++00000120040fffff
++00000110080fffff
++00001800000fffff
 +00039c0000000000
 +0000010000010020
 +0000010000020060
@@ -876,6 +858,6 @@ diff -ruN a0/tests/cases/right_edge.hex c1/tests/cases/right_edge.hex
 +000001fffff10060
 +000001fffff00020
 +000005fffff00000
- 0000000000000000
- 0000003200ff5feb
- 0000000000000100
+ 00000000000000c4
+ 000001aa00ff5feb
+ 00000000000001c4

@@ -212,6 +212,19 @@ class Case:
             self.snapshots[words] = model.Chords(list(words), self.overwritten)
         return self.snapshots[words]
 
+    def check_faults(self, states, line):
+        """The flattener's chords of a box lie within the lines that the box covers, so a fault word
+        may cross only lines that its box's own chords cross in every run that the lanes read."""
+        for state in states:
+            chords = state.chords if isinstance(state, Unsettled) else state
+            if chords is None:
+                continue
+            for fault in self.spec.get("faults", []):
+                lines = chords.lines[fault["box"]]
+                if fault["first"] <= line <= fault["last"] and not (lines and lines[0] <= line <= lines[1]):
+                    self.fault(f"fault on box {fault['box']} at chord {fault['chord']} crosses line {line}, "
+                               f"outside the lines {lines} that the box covers in a run that the lanes read")
+
     def render(self, states, line):
         found = set()
         for state in states:
@@ -294,6 +307,7 @@ class Case:
                 self.sticky[LATE_LINE] = None
                 alternatives.add(model.ZERO_LINE)
         self.pending = {"kind": "line", "line": (line + 1) % 2048, "states": self.lane_states(index)}
+        self.check_faults(self.pending["states"], self.pending["line"])
         if index in self.sweep_ends:
             for bit in STICKY:
                 self.sticky[bit] = 0

@@ -93,6 +93,15 @@ def spikes(x0, x1, x2, x3, top, lines):
     return points
 
 
+def vee(left, tip, right, top, bottom):
+    """A V from (left, top) down to (tip, bottom) and back up to (right, top), closed along the top.
+    Its sides run slowly near the top and fast near the tip, so that the lines near the tip are
+    crossed by a few of the last chords of the first segment and the first chords of the second."""
+    a, b, c = (left, top), (tip, bottom), (right, top)
+    d = ((left + right) / 2, top)
+    return [a, a, a, b, c, c] + straight(c, d) + straight(d, a)
+
+
 SHAPES = {
     "rect": rect,
     "diamond": diamond,
@@ -101,6 +110,7 @@ SHAPES = {
     "twice": twice,
     "pinch": pinch,
     "spikes": spikes,
+    "vee": vee,
 }
 
 

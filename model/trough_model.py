@@ -151,6 +151,14 @@ def flatten_box(words):
     return attribute_value, chords
 
 
+def crossed_lines(words):
+    """First and last line that a box's own chords cross, None for a box without a valid chord."""
+    chords = [decode_chord(word) for word in words if word & 1]
+    if not chords:
+        return None
+    return min(chord["first"] for chord in chords), max(chord["last"] for chord in chords)
+
+
 def chord_location(box, chord):
     """(lane, bank, address) of a chord word."""
     return box // 4, chord % 2, 64 * (box % 4) + chord // 2
@@ -161,13 +169,16 @@ class Chords:
 
     def __init__(self, descriptor, overwritten=None):
         """Words after those of box BOXES - 1 are only stored, never flattened. overwritten maps
-        (box, chord) to a word that replaces the flattener's own after every run."""
+        (box, chord) to a word that replaces the flattener's own after every run. lines keeps the
+        lines that each box's own chords cross, before any word is replaced."""
         assert len(descriptor) >= BOXES * WORDS_PER_BOX
         overwritten = overwritten or {}
         self.attributes = []
         self.chords = []
+        self.lines = []
         for box in range(BOXES):
             value, chords = flatten_box(descriptor[WORDS_PER_BOX * box:WORDS_PER_BOX * (box + 1)])
+            self.lines.append(crossed_lines(chords))
             for chord in range(CHORDS_PER_BOX):
                 chords[chord] = overwritten.get((box, chord), chords[chord])
             self.attributes.append(value)
