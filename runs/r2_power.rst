@@ -30,7 +30,7 @@ Power by unit
 ``scripts/power_units.py`` reads the check's instance table and the final
 DEF, with the pin directions of the kit's LEF files, and places every
 instance in one unit. The command below made every
-table of this section and the next, and took 19 s. POWER is the power folder
+table of this section, and took 19 s. POWER is the power folder
 of the sign-off output of run release-1.2-r2, ACTIVITY its activity folder,
 REPORT the folder of its report and TIMING its timing folder::
 
@@ -163,15 +163,60 @@ for the lanes, 44,053 for the flattener and 3,456 for the table load) and
 ended with BENCH PASS and run_cycles 20663. The workload has 202,304 clk_core
 and 112,929 clk_pix cycles.
 
+``scripts/power_probe.sh`` runs the bench's workload on revision 2's patched
+sources with the probe of ``scripts/power_probe.sv`` bound into the
+testbench, so the bench files stay as they are. The probe logs each lane
+start with the lane's open cycles so far, each strobe with every box's span
+count, the flattener runs and the totals of the gate enables. Since commit
+779dd63 the bench, the model and other cases have changed, while the
+workload's case file, its box set and the RTL are the same.
+
+``scripts/power_candidates.py`` reads the probe's log, the model's chords of
+the workload's box set (from ``model/`` of the sources) and the inputs of
+``scripts/power_units.py``. It fails when the probe's clock edges or gate
+counts differ from the activity, when a lane reads other than 64 addresses a
+box on a read line, and when the model's kept spans differ from the span
+table writes of the activity. The commands below made the table of this
+section and every figure of the next. The simulation took 1.1 s and the
+estimate 25 s. SIM_EXE names the simulator, as for every bench run::
+
+  make r2_src
+  WORK=build/power_probe scripts/power_probe.sh
+  python3 scripts/power_candidates.py --def build/msk16_r2/final/trough_msk16.def \
+      --groups POWER/clocks.log --activity ACTIVITY/activity.tcl \
+      --report REPORT/report.json --slack TIMING/func/slow_1p08V_125C/sta.tsv \
+      --probe build/power_probe/probe.log --cases build/msk16_r2/src/tests/cases/cases.json \
+      --sources build/msk16_r2/src POWER/instances.tsv
+
+  FIGURE run_cycles 20663
+  EDGES 202304 112929
+  LANE_OPEN 22508 22532 23004 22532
+  FLATTENER 44053 41278
+  TABLE_LOAD 3456
+  power_probe: PASS, log in .../build/power_probe/probe.log
+
+The script's self-test feeds its probe reader a clean log and three bad
+ones, and the script a missing input::
+
+  $ python3 scripts/power_candidates.py --self-test
+  ok   a clean probe log: exit 0, 2 lane starts, 2 strobes, runs [(100, 300)]
+  ok   an unparsable probe line: exit 1, power_candidates: .../probe.log:6: cannot parse 'STROBE 1150 12 1 one 0 0 0 0 0 0 0 0 0 0 0 0 0 0 0'
+  ok   a probe log cut short: exit 1, power_candidates: .../probe.log: no END line, the log is cut short
+  ok   runs that do not add up: exit 1, power_candidates: .../probe.log: the runs add up to 200 cycles, FLATTENER to 199
+  ok   a missing instance table: exit 1, power_candidates: .../instances.tsv is missing
+  self-test: PASS, 5 of 5 cases as expected
+
 A 1080p60 field lasts 16.67 ms, that is 1,125 lines of 1,100 clk_pix cycles
 (1,237,500) or 2,216,902 clk_core cycles. The field estimate takes a strobe
 on every line (Trough-MSK interface, Video timing), one run of 20,639 cycles
 at the frame start as in the workload, and the workload's 16 boxes at their
 places. Lines 1 to 11 are then requested during the run and answered as
-blank lines, and lines 12 to 1125 are read. A read line takes 282 cycles and
-1.08 to 1.59 cycles more for each crossing, the figure of each lane fitted to
-the workload, and the chord and attribute writes of a run open each lane's
-gate for 513 cycles, as in the workload.
+blank lines, and lines 12 to 1125 are read. A read line takes 282 cycles, as
+every read line of the workload without crossings in the lane did, and 1.07
+to 1.59 cycles more for each crossing, the figure of each lane fitted to the
+workload. A blank line takes the lane's 9 busy cycles, and the chord and
+attribute writes of a run open each lane's gate for 513 cycles (514 in
+lane 2), as in the workload.
 
 =====================  ========  ===========  =========  ==========  =========
 gated unit             clock     workload     workload   field       field
@@ -179,7 +224,7 @@ gated unit             clock     workload     workload   field       field
 =====================  ========  ===========  =========  ==========  =========
 lane 0                 clk_core  22,508       11.13      314,968     14.21
 lane 1                 clk_core  22,532       11.14      314,980     14.21
-lane 2                 clk_core  23,004       11.37      333,748     15.05
+lane 2                 clk_core  23,004       11.37      333,708     15.05
 lane 3                 clk_core  22,532       11.14      314,980     14.21
 flattener              clk_core  44,053       21.78      20,639      0.93
 span table load        clk_pix   3,456        3.06       40,500      3.27
@@ -287,10 +332,13 @@ u_line_ctl_pix and renderer line numbers,      96     0.269     0.333
 
 e. 4,594 of the 8,786 setup repair buffers reach only endpoints with 2.0 ns
 of setup slack or more in the sign-off's timing of this run at the slow
-corner, where the worst clk_core path has 1.18 ns. Another 2,591 drive only
-the scan enable, which the functional mode holds at 0. A buffer taken out saves
-its internal and leakage power (0.021 mW for all of them), while its output
-net still switches from the cell before it. The part in the lanes is reduced
+corner, where the worst clk_core path has 1.18 ns. Another 2,591 reach no
+setup endpoint and are not counted. Of these, 1,813 drive only the scan
+enable, which the functional mode holds at 0, 774 drive only asynchronous
+resets, whose recovery checks the count leaves out, and 4 drive only scan
+outputs. A buffer taken out saves its internal and leakage power (0.021 mW
+for all of them), while its output net still switches from the cell before
+it. The part in the lanes is reduced
 by candidate a's share. The slew, load and fanout buffers and the hold
 buffers serve electrical limits and hold, and are not counted.
 
@@ -313,11 +361,12 @@ What was not measured
 * The power at field duty was not computed. Field figures scale this run's
   instance power by the estimated shares, and they assume the workload's
   boxes, a strobe on each of 1,125 lines and the workload's run length.
-* The read counts of a and the box lines of b come from an RTL simulation of
-  the workload with a probe that logs each lane start and each strobe, and
-  from the reference model's chords of the workload's box set. The model's
-  count of kept spans matched the 796 span table writes of the activity. The
-  probe and the counting script are not in the repository.
+* The gate of a lane is open for 10 cycles on a blank line (its start cycle
+  and 9 busy cycles), and the fit counts 9, so the remaining cycle of each of
+  the 22 blank lines of the workload falls into the figure for each
+  crossing. This raises lane 2's field cycles a little, and leaves the other
+  lanes' as they are, because their field crossings are half those of the
+  workload.
 * The load shares of d are assumed, because the activity shows the outputs,
   not the enables. At 10% of the edges instead of 5%, d falls by about
   0.15 mW.
