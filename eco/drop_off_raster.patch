@@ -130,7 +130,7 @@ index ac19864..15d2983 100644
  
      // fault words for the chord bank models
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 269fbca..3e544f5 100644
+index 5d2fac7..eab3177 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -4,10 +4,11 @@ Testbench cases
@@ -182,7 +182,7 @@ index 269fbca..3e544f5 100644
                  held one and two cycles after reg_ack, during a late_line
                  sweep, and a line 20 clocks long whose successor is held in
 diff --git a/tests/cases/cases.json b/tests/cases/cases.json
-index f37a84f..7a03a6b 100644
+index d02166c..390aece 100644
 --- a/tests/cases/cases.json
 +++ b/tests/cases/cases.json
 @@ -84,6 +84,20 @@
@@ -206,7 +206,7 @@ index f37a84f..7a03a6b 100644
      "hold_a": [
        {"shape": ["rect", 200, 21, 800, 22], "keys": "a", "softness": 1},
        null,
-@@ -586,7 +600,13 @@
+@@ -591,7 +605,13 @@
        "frames": [
          {"lines": 26, "at": [[24, 0, [["status"], ["frame_count"], ["line_cycles", 0, 656]]]]},
          {"lines": 14, "vid_frame": false, "first_line": 2040},
@@ -222,7 +222,7 @@ index f37a84f..7a03a6b 100644
        "after": [["status"], ["frame_count"]]
      },
 diff --git a/tests/cases/right_edge.hex b/tests/cases/right_edge.hex
-index fe80143..f183d33 100644
+index 39967be..e7c3e9a 100644
 --- a/tests/cases/right_edge.hex
 +++ b/tests/cases/right_edge.hex
 @@ -1,12 +1,12 @@
@@ -232,13 +232,13 @@ index fe80143..f183d33 100644
 -0000000000000141
 -000000000000003c
 -00000000000001b9
--0000000000000d05
+-0000000000000c94
 -0000000000000131
 -00000000000007a6
 +0000000000000241
 +0000000000000059
 +00000000000002f3
-+0000000000000f89
++0000000000000ee2
 +0000000000000231
 +00000000000009f3
  0000000000000085
@@ -512,69 +512,69 @@ index fe80143..f183d33 100644
 -0280200000000001
 +0280200000000002
  0000000000000000
- 000000000044c800
+ 00000000003ef800
  0000000000000000
 @@ -434,6 +690,64 @@
  00000000000005db
- 000080000044c077
+ 00008000003ef077
  00000000000005e4
-+0000c0000044c800
++0000c000003ef800
 +0000000000000000
-+0000c0000044c001
++0000c000003ef001
 +0000000000000000
-+0000c0000044c002
++0000c000003ef002
 +0000000000000000
-+0000c0000044c003
++0000c000003ef003
 +0000000000000000
-+0000c0000044c004
++0000c000003ef004
 +0000000000000000
-+0000c0000044c005
++0000c000003ef005
 +0000000000000000
-+0000c0000044c006
++0000c000003ef006
 +0000000000000000
-+0000c0000044c007
++0000c000003ef007
 +0000000000000000
-+0000c0000044c008
++0000c000003ef008
 +0000000000000000
-+0000c0000044c009
++0000c000003ef009
 +0000000000000000
-+0000c0000044c00a
++0000c000003ef00a
 +0000000000000000
-+0000c0000044c00b
++0000c000003ef00b
 +0000000000000000
-+0000c0000044c00c
++0000c000003ef00c
 +0000000000000000
-+0000c0000044c00d
++0000c000003ef00d
 +0000000000000000
-+0000c0000044c00e
++0000c000003ef00e
 +0000000000000000
-+0000c0000044c00f
++0000c000003ef00f
 +0000000000000000
-+0000c0000044c010
++0000c000003ef010
 +0000000000000000
-+0000c0000044c011
++0000c000003ef011
 +0000000000000000
-+0000c0000044c012
++0000c000003ef012
 +0000000000000000
-+0000c0000044c013
++0000c000003ef013
 +0000000000000000
-+0000c0000044c014
++0000c000003ef014
 +0000000000000000
-+0000c0000044c015
++0000c000003ef015
 +00000000000005ed
-+0000c0000044c016
++0000c000003ef016
 +0000000000000608
-+0000c0000044c017
++0000c000003ef017
 +0000000000000617
-+0000c0000044c018
++0000c000003ef018
 +0000000000000661
-+0000c0000044c019
++0000c000003ef019
 +0000000000000684
-+0000c0000044c01a
++0000c000003ef01a
 +00000000000006a9
-+0000c0000044c01b
++0000c000003ef01b
 +00000000000006cb
-+0000c0000044c01c
++0000c000003ef01c
 +00000000000006e0
  0003c00000000000
  000034fffff00000

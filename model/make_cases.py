@@ -672,7 +672,7 @@ class Case:
             for line in range(frame["lines"]):
                 flag = line == 0 and frame.get("vid_frame", True)
                 extra, length = extras.get(line, (0, 0))
-                index = self.add_entry((frame.get("first_line", 0) + line) % 2048, periods.get(line, LINE_PERIOD),
+                index = self.add_entry((frame.get("first_line", 0) + line) % 2048, periods.get(line, self.spec.get("period", LINE_PERIOD)),
                                        flag, extra, length)
                 events = [(offset, 1, actions) for offset, actions in groups.get(line, [])]
                 if extra and not (flag and extra == 1):
@@ -699,7 +699,7 @@ class Case:
         self.hold_fresh = False
         self.emit(ANCHOR, data=AFTER_VIDEO)
         for item in spec.get("after", []):
-            self.action(item, LINE_PERIOD)
+            self.action(item, self.spec.get("period", LINE_PERIOD))
         self.emit(END)
 
     def fix_sweeps(self):
