@@ -56,6 +56,8 @@ ci: gpl check_test a1_src
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_a1 scripts/random_start.sh $(A1_DIR)/design.json
 	$(MAKE) --no-print-directory msk16_ci_derivative
 	$(MAKE) --no-print-directory r2_ci
+	python3 scripts/power_units.py --self-test
+	python3 scripts/power_candidates.py --self-test
 
 # own checks beside the sign-off command
 # The top's name and source follow DESIGN and RTL_FILES. Only the derivative sets CHECK_DESIGN_JSON

@@ -182,7 +182,7 @@ index 5d2fac7..eab3177 100644
                  held one and two cycles after reg_ack, during a late_line
                  sweep, and a line 20 clocks long whose successor is held in
 diff --git a/tests/cases/cases.json b/tests/cases/cases.json
-index d02166c..390aece 100644
+index 2d6cb26..b781dc5 100644
 --- a/tests/cases/cases.json
 +++ b/tests/cases/cases.json
 @@ -84,6 +84,20 @@
