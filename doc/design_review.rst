@@ -1045,8 +1045,14 @@ Specification review
        descriptor write to 0x120 to 0x17F. The crossing is the same kind as
        every other asynchronous assertion of rst_ctl_n, whose port path the
        constraints bound.
-     - None. No case asserts rst_ctl_n in the cycle before a reg_ack of
-       0x805.
+     - reset_ctl cuts a write of 0 to 0x805 and a write to box 12 with
+       rst_ctl_n in the cycle before each reg_ack was due. The case is built
+       for both outcomes, a read of 0x805 after the release accepts exactly
+       the two values, and the next run's keys and every later read of 0x805
+       are checked against the outcome that it shows. The RTL keeps the bits
+       in both cuts. The bench cannot tell the edge at which the box write's
+       reg_ack was due, so it takes 6 cycles from an uncut write outside a
+       run, and a design that set upper_boxes one cycle early would pass.
    * - W6
      - The specification named no net of revision 1 for change 1's term, the
        enable bit or the last lane, so a gate placed after the split into
@@ -1088,14 +1094,20 @@ Specification review
      - The verification list left several rows of the interface's
        requests-that-meet table untested.
      - medium
-     - Partly. reset_core, reset_pix and reset_ctl access 0x804 and 0x805
-       first after each release, and reset_core keeps the bits across
-       rst_core_n alone. No case cuts a write to 0x805 or to boxes 12 to 15
-       with rst_ctl_n, meets a late reg_ack with rst_core_n, asserts one
-       reset while the other domain leaves reset, or runs the workload with
-       keep_off_raster set.
-     - reset_core, reset_pix, reset_ctl. The rest is listed as open in the
-       README.
+     - reset_core, reset_pix and reset_ctl access 0x804 and 0x805 first
+       after each release, and reset_core keeps the bits across rst_core_n
+       alone. reset_ctl cuts writes to 0x805 and to box 12 with rst_ctl_n
+       (W5). reset_core issues a write to box 12 during a 1.5 us rst_core_n
+       pulse, whose late reg_ack sets upper_boxes after the release, asserts
+       rst_core_n 5 ns after an rst_ctl_n pulse ends and rst_ctl_n 3 ns after
+       an rst_core_n pulse ends, each inside the other domain's leaving
+       reset, and reads 0x805 as 0 after each. frame_wrap runs its 72 lines
+       of 16 boxes with 12 crossings each under keep_off_raster. The workload
+       itself stays at keep_off_raster 0, because its activity is the power
+       baseline.
+     - reset_core, reset_ctl, frame_wrap. None of frame_wrap's crossings
+       lies beyond column 1919, so there the bit changes no key, and
+       right_edge covers off-raster crossings under it.
    * - W11
      - The goal on rerouted nets was to be set from the result that it
        checks.
@@ -1118,3 +1130,133 @@ Specification review
      - minor
      - The plan follows the interface.
      - None, wording.
+
+Review of Release 1.2
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F13
+     - Revision 2's twelve runs took 48 s in the release run, over the 40 s
+       that the sign-off command asks of all runs together, and the
+       gate-level and mutant checks repeat them many times.
+     - medium
+     - Cases whose checks do not need the 1,100-clock line of the workload
+       run at 1,007 clocks, just over the 1,006 that keeps each line on
+       time. status_events keeps 1,100, since A1's bench needs it to reach a
+       branch of reg_if. Revision 2's new reset cases use single-line
+       frames where no key follows them. The workload is unchanged, so its
+       activity stays revision 2's power baseline. On an idle machine
+       revision 2's twelve runs took 30.4 s before the change and 30.4 s
+       after it with the new cases in (shortest of two runs of each case),
+       where the release run of Release 1.2 had measured 48 s.
+     - Run record "Bench ready for stepping B0"; the bench figures of the
+       four levels in Release 1.2.1.
+
+Sixth review: stepping B0 of trough_msk16
+=========================================
+
+Stepping B0 folds revision 2 into the RTL and recovers power. Its plan was
+reviewed before the bench was locked, from the requirements, the plan with
+its section on B0, the proposed locked limits, and the renderer, lane and SRAM
+wrapper RTL with the bench's key checker, models and cases. The review's
+power shares were estimates from the kit's Liberty tables and the RTL, with
+no power run behind them. The first step of B0, the bench made ready and
+revision 2's power measured, is done. The rest is B0's own work, and each row
+names the test or run that will cover it there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - A render box unit's coverage flops have no reset and are recomputed
+       on every clk_pix edge. A gate that stops the unit while its box has
+       no span keeps its last coverage. In right_edge box 0 ends line 23 at
+       coverage 1023 beyond the picture, stops in the blanking and would key
+       1023 on every pair of line 24, where the model gives 0. The same
+       follows rst_pix_n alone and the all-ones gate-level start.
+     - serious
+     - A stopped unit contributes exactly what it would running: zero
+       coverage combined by its box's operation, so that an enabled
+       intersect box with no span still zeroes its key. Its coverage is
+       cleared or masked when it stops, and the gate opens by the lane's
+       first pair, which for lane 0 is the strobe cycle.
+     - The locked bench on B0's RTL and netlists: right_edge, reset_pix and
+       the gate-level runs from all ones and random starts.
+   * - B2
+     - A goal on power_mw alone can be met without a design change, by a
+       window on the workload's idle stretch or by the slow corner, since
+       the workload run, its window and the corner are keys of B0's own
+       configuration.
+     - serious
+     - B0's locked limits fix the power table's mode (func) and corner
+       (typ_1p20V_25C), and B0's configuration sets no other power key, so
+       the workload run and its window stay revision 2's.
+     - The lock check and B0's sign-off, with the configuration read.
+   * - B3
+     - The power goal was not derived from a measurement, and the largest
+       consumer was out of reach. Each lane reads every chord word of its
+       four boxes on every requested line. Skipping a box's reads outside
+       its lines would save most of that, but right_edge, status_events and
+       reset_core put fault words on lines outside the faulted boxes' lines,
+       so the locked bench would fail a correct design.
+     - serious
+     - The bench is made ready before the lock. make_cases.py refuses a
+       fault word on a line that its box's own chords do not cross in a run
+       that the lanes read, and V-shaped boxes whose every crossing of the
+       fault lines is replaced carry the faults, so each fault line keeps
+       its crossings, losses and spans. Revision 2's power is measured by
+       group and unit, with each candidate's estimated share at the workload
+       and at field duty. The macro-enable candidate is dropped, because the
+       enables are already driven only on an access, and read skipping is
+       added.
+     - Run record "Bench ready for stepping B0", run record "Revision 2
+       power by unit", then B0's sign-off against the goal set from that
+       record.
+   * - B4
+     - Revision 2 and B0 would both ship as trough_msk16 with the same
+       outline, pins and 0x804 value, although their base layers and Liberty
+       arcs differ.
+     - serious
+     - Not adopted as proposed (B0's views renamed trough_msk16_b0). A
+       drop-in stepping keeps the block's name, as A1 keeps A0's, because
+       the chip instantiates one stepping at a time, and a rename would
+       change the chip's netlist for nothing. Instead B0's views are
+       released in a folder of their own, and the integration notes map each
+       chip stepping to its block stepping, release and views, and state
+       that the revision code names the programming model.
+     - B0's hand-off views read back, with outline and pins compared with
+       revision 2's.
+   * - B5
+     - The release rule required SIGNOFF PASS for B0, while a power goal
+       still missed after the allowed attempts leaves B0 SIGNOFF OPEN, which
+       the release bars refuse.
+     - serious
+     - If the goal stays listed after three attempts, Release 1.3 holds A0,
+       A1, revision 1 and revision 2 with SIGNOFF PASS under the release
+       bars and B0 SIGNOFF OPEN with only its listed rows, and the README
+       says that B0 is not signed off. The locked tb/pending row stays ``*``,
+       and the released levels are held to an empty pending list by their
+       release bars.
+     - The release run of Release 1.3.
+
+Three lesser points are in the plan: a gate in reg_if must open in the
+cycle of the pin-registered request, since the bench expects one clk_ctl
+cycle for accesses at 0x200 and above; the chord bank model finds its lane
+and bank by the instance names g_lane[N] and g_bank[N], which B0 keeps; and
+the workload's 48-line frames run the flattener about twenty times as often
+as a 1080p60 field (21.9 times for the runs alone in the record), so each
+candidate's share is also given at field duty.

@@ -687,7 +687,9 @@ clk_ctl period and the acknowledge within one clk_core period.
 A descriptor cannot set the flag, since a flattened box gives at most 12
 crossings a line (Sorting and spans). Only chord words that the flattener did
 not write can fill a sorter, and verification does so by injecting faults into
-a chord bank's SRAM model.
+a chord bank's SRAM model. Each fault word crosses only lines that its box's
+own chords cross, as a real chord word would, so that a lane that skips a box
+outside its lines reads every fault word that the bench expects.
 
 The metal-only change cannot add a buffer. Each lane's register drives the
 long wire from its lane band to the bridge cluster, at the clk_core side of
@@ -1433,6 +1435,14 @@ to 0x805 expects a reserved address, changes with the bench's patch.
   together, which clear both bits.
 * An access to 0x805 and one to 0x804 in the first cycle after each of these
   resets ends.
+* A write to 0x805 and a write to box 12 cut by rst_ctl_n in the cycle before
+  their reg_ack was due. Either outcome is accepted, and the next run's keys
+  and every later read of 0x805 must agree with the one read back.
+* A write to box 12 issued during an rst_core_n pulse, whose reg_ack after the
+  release sets upper_boxes.
+* rst_core_n asserted while clk_ctl leaves reset, and rst_ctl_n while clk_core
+  leaves reset. Both bits clear.
+* 72 lines of 16 boxes with 12 crossings each under keep_off_raster.
 
 Release
 -------
@@ -1441,3 +1451,8 @@ Release 1.2 holds A0, A1, trough_msk16 revision 1 and revision 2. One
 ``make signoff`` from a clean checkout builds all four and must give SIGNOFF
 PASS for each, with every own check passing. The final DEFs of A0, A1 and
 revision 1 must be byte-equal to those of Release 1.1.
+
+Release 1.2.1 changes the bench alone, to make it ready for stepping B0: the
+fault words lie within their boxes' lines, revision 2's cases above are
+complete, and the twelve runs of each level stay under 40 s together. It must
+give SIGNOFF PASS for all four levels with the final DEFs of Release 1.2.
