@@ -24,6 +24,10 @@ combinational       0.884      5.0
 macro               0.119      0.7
 ==================  =========  ========
 
+The power check of Release 1.2.1 (run release-1.2.1-r2), with the bench made
+ready for stepping B0, wrote an instance table byte-equal to this run's, since
+the workload case and the layout did not change.
+
 Power by unit
 =============
 

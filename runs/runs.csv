@@ -53,3 +53,7 @@ release-1.2-A0,2026-12-22,779dd63,signoff,3,63868,57.0,0.935,1.468,8.566,0.000,0
 release-1.2-A1,2026-12-22,779dd63,signoff,3,63868,57.0,0.935,1.468,8.579,0.000,0.069,0,0,1106080,release_1_2.rst
 release-1.2-msk16,2026-12-22,779dd63,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_2.rst
 release-1.2-r2,2026-12-22,779dd63,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_2.rst
+release-1.2.1-A0,2026-12-22,1169bca,signoff,3,63868,57.0,0.935,1.468,8.566,0.000,0.069,0,0,1106080,release_1_2_1.rst
+release-1.2.1-A1,2026-12-22,1169bca,signoff,3,63868,57.0,0.935,1.468,8.579,0.000,0.069,0,0,1106080,release_1_2_1.rst
+release-1.2.1-msk16,2026-12-22,1169bca,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_2_1.rst
+release-1.2.1-r2,2026-12-22,1169bca,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_2_1.rst
