@@ -380,3 +380,11 @@ What was not measured
   and the timing after a buffer is taken out were not checked.
 * The activity has no glitches, and the 50,462 unnamed cells are placed by
   connectivity, 47 of them by the nearest-level majority.
+
+Saving within reach
+===================
+
+Together the five candidates might save 6.85 mW at the workload, 38.5% of
+revision 2's 17.82 mW, leaving about 10.96 mW. The figure is an estimate from
+this run's instance power and activity, with the assumptions above, and no
+B0 design has been built or measured against it.
