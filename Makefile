@@ -342,3 +342,4 @@ include flow/handoff.mk
 include eco/a1.mk
 include msk16/msk16.mk
 include msk16/r2/r2.mk
+include msk16/b0/b0.mk

@@ -1,0 +1,58 @@
+# trough_msk16 stepping B0: revision 2's sources with B0's own patches, laid out afresh by the
+# derivative's flow and settings on revision 1's outline, in a folder of its own
+
+B0_PATCHES := msk16/b0/options.patch
+
+ifeq ($(DESIGN),trough_msk)
+
+B0_DIR := $(MSK16_DIR)_b0
+B0_SRC := $(B0_DIR)/src
+B0_SDC  = $(abspath $(B0_SRC))/constraints/trough_msk.sdc
+
+.PHONY: b0_src
+
+# patched copy of revision 2's sources
+$(B0_DIR)/src.sha256: $(R2_DIR)/design.json FORCE
+	$(call stamp,$(R2_DIR)/src.sha256 $(B0_PATCHES) msk16/r2/derive.py,B0_PATCHES)
+
+$(B0_DIR)/design.json: $(B0_DIR)/src.sha256
+	rm -rf $(B0_SRC) && mkdir -p $(B0_DIR)
+	cp -a $(R2_SRC) $(B0_SRC)
+	for patch in $(B0_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(B0_SRC) < $$patch || exit 1; \
+	done
+	python3 msk16/r2/derive.py $(R2_DIR)/design.json $(R2_SRC) $(B0_SRC) > $@.new
+	mv $@.new $@
+
+b0_src: $(B0_DIR)/design.json
+
+# any stage or check of the flow for B0: b0_gpl, b0_gds, b0_ci_b0 and so on
+b0_%: $(B0_DIR)/design.json FORCE
+	$(MAKE) --no-print-directory FLOW_CONFIG=msk16/b0/config.mk DESIGN=trough_msk16 BUILD=$(B0_DIR) \
+	  LEVEL=trough_msk16_b0 RTL_FILES="$$($(MSK16_FILES) $(B0_DIR)/design.json)" SDC_FILE=$(B0_SDC) $*
+
+endif
+
+ifeq ($(LEVEL),trough_msk16_b0)
+
+.PHONY: ci_b0 signoff_b0 checks_b0
+
+# B0's share of make ci: its bench with coverage and mutants, its flow through global placement
+# with the layout and scan checks, equivalence of that netlist and an early sign-off
+ci_b0: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins
+	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
+	signoff run signoff/$(LEVEL).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
+	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start scripts/random_start.sh $(BUILD)/design.json
+
+# the whole sign-off of B0
+signoff_b0: gds views
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LEVEL)
+
+checks_b0: check_final check_scan check_x check_targets check_pins checks_self_test \
+		check_scan_clocks check_scan_clocks_self_test
+	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(FINAL_DIR)/$(DESIGN).def \
+	  $(BUILD)/equivalence_final
+
+endif
