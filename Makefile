@@ -56,6 +56,7 @@ ci: gpl check_test a1_src
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_a1 scripts/random_start.sh $(A1_DIR)/design.json
 	$(MAKE) --no-print-directory msk16_ci_derivative
 	$(MAKE) --no-print-directory r2_ci
+	$(MAKE) --no-print-directory b0_ci_b0
 	python3 scripts/power_units.py --self-test
 	python3 scripts/power_candidates.py --self-test
 
@@ -87,22 +88,25 @@ checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
 	WORK=$(CHECKS_DIR)/targets_self $(TOP_ENV) scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
 	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
-# The whole sign-off of A0, of A1, of trough_msk16 and of its revision 2, one at a time, from a
-# clean checkout, then the own checks of all four. SIGNOFF_FLAGS takes --release, or --record in
-# a run of its own, and MSK16_SIGNOFF_FLAGS and R2_SIGNOFF_FLAGS, which follow it, let a level's
-# first run write its record alone.
+# The whole sign-off of A0, of A1, of trough_msk16, of its revision 2 and of its stepping B0, one
+# at a time, from a clean checkout, then the own checks of all five. SIGNOFF_FLAGS takes
+# --release, or --record in a run of its own, and MSK16_SIGNOFF_FLAGS, R2_SIGNOFF_FLAGS and
+# B0_SIGNOFF_FLAGS, which follow it, let a level's first run write its record alone.
 SIGNOFF_FLAGS ?=
 MSK16_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 R2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+B0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: gds a1_views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 	signoff run signoff/$(DESIGN)_a1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_a1
 	$(MAKE) --no-print-directory msk16_signoff_derivative SIGNOFF_FLAGS="$(MSK16_SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory r2_signoff SIGNOFF_FLAGS="$(R2_SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory b0_signoff_b0 SIGNOFF_FLAGS="$(B0_SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test checks_a1
 	$(MAKE) --no-print-directory msk16_checks_derivative
 	$(MAKE) --no-print-directory r2_checks r2_check_x
+	$(MAKE) --no-print-directory b0_checks_b0 b0_compare_views
 
 # content stamps
 # a stamp is rewritten only when the hash of its stage's inputs and settings changes, so a

@@ -31,6 +31,18 @@ b0_%: $(B0_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory FLOW_CONFIG=msk16/b0/config.mk DESIGN=trough_msk16 BUILD=$(B0_DIR) \
 	  LEVEL=trough_msk16_b0 RTL_FILES="$$($(MSK16_FILES) $(B0_DIR)/design.json)" SDC_FILE=$(B0_SDC) $*
 
+# B0's hand-off views in a folder of their own, read back, and their outline and pins against
+# revision 2's
+.PHONY: b0_compare_views handoff_b0
+b0_compare_views: FORCE
+	$(MAKE) --no-print-directory r2_handoff b0_handoff_msk16 b0_check_views
+	scripts/compare_views.py --name trough_msk16 $(R2_DIR)/handoff/trough_msk16 $(B0_DIR)/handoff/trough_msk16
+	WORK=$(B0_DIR)/handoff/work/compare_views_self \
+	  scripts/compare_views.py --self-test --name trough_msk16 $(R2_DIR)/handoff/trough_msk16
+
+handoff: handoff_b0
+handoff_b0: b0_compare_views
+
 endif
 
 ifeq ($(LEVEL),trough_msk16_b0)
