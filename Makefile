@@ -43,7 +43,15 @@ grt: $(GRT_DIR)/$(DESIGN).odb $(GRT_DIR)/report.txt
 route: $(ROUTE_DIR)/$(DESIGN).odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/report.txt
 gds: $(FINAL_DIR)/$(DESIGN).gds place cts grt final views check_final
-ci: gpl check_test a1_src
+# make ci builds every level's sources first and then runs the five levels side by side, each in
+# its own build folder
+ci: a1_src b0_src
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci_a0 ci_msk16 ci_r2 ci_b0
+	python3 scripts/power_units.py --self-test
+	python3 scripts/power_candidates.py --self-test
+
+.PHONY: ci_a0 ci_msk16 ci_r2 ci_b0
+ci_a0: gpl check_test
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_a1
@@ -54,11 +62,15 @@ ci: gpl check_test a1_src
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start scripts/random_start.sh design.json
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_self scripts/random_start.sh --self-test design.json
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_a1 scripts/random_start.sh $(A1_DIR)/design.json
+
+ci_msk16:
 	$(MAKE) --no-print-directory msk16_ci_derivative
+
+ci_r2:
 	$(MAKE) --no-print-directory r2_ci
+
+ci_b0:
 	$(MAKE) --no-print-directory b0_ci_b0
-	python3 scripts/power_units.py --self-test
-	python3 scripts/power_candidates.py --self-test
 
 # own checks beside the sign-off command
 # The top's name and source follow DESIGN and RTL_FILES. Only the derivative sets CHECK_DESIGN_JSON
@@ -110,11 +122,12 @@ signoff: gds a1_views
 
 # content stamps
 # a stamp is rewritten only when the hash of its stage's inputs and settings changes, so a
-# stage reruns on new content and never on a new date or folder alone
+# stage reruns on new content and never on a new date or folder alone. Each make writes its own
+# scratch copy, since the levels of make ci test the same source stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -c1-64; echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+	@new=$@.$$$$; { sha256sum $(1) | cut -c1-64; echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
 # odb to def
