@@ -43,15 +43,16 @@ grt: $(GRT_DIR)/$(DESIGN).odb $(GRT_DIR)/report.txt
 route: $(ROUTE_DIR)/$(DESIGN).odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/report.txt
 gds: $(FINAL_DIR)/$(DESIGN).gds place cts grt final views check_final
+
 # make ci builds every level's sources first and then runs the five levels side by side, each in
 # its own build folder
 ci: a1_src b0_src
-	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci_a0 ci_msk16 ci_r2 ci_b0
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0
 	python3 scripts/power_units.py --self-test
 	python3 scripts/power_candidates.py --self-test
 
-.PHONY: ci_a0 ci_msk16 ci_r2 ci_b0
-ci_a0: gpl check_test
+.PHONY: ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0
+ci_part_a0: gpl check_test
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_a1
@@ -63,13 +64,13 @@ ci_a0: gpl check_test
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_self scripts/random_start.sh --self-test design.json
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start_a1 scripts/random_start.sh $(A1_DIR)/design.json
 
-ci_msk16:
+ci_part_msk16:
 	$(MAKE) --no-print-directory msk16_ci_derivative
 
-ci_r2:
+ci_part_r2:
 	$(MAKE) --no-print-directory r2_ci
 
-ci_b0:
+ci_part_b0:
 	$(MAKE) --no-print-directory b0_ci_b0
 
 # own checks beside the sign-off command
