@@ -1,7 +1,7 @@
 # trough_msk16 stepping B0: revision 2's sources with B0's own patches, laid out afresh by the
 # derivative's flow and settings on revision 1's outline, in a folder of its own
 
-B0_PATCHES := msk16/b0/options.patch msk16/b0/chord_reads.patch msk16/b0/load_gates.patch
+B0_PATCHES := msk16/b0/options.patch msk16/b0/chord_reads.patch msk16/b0/box_gates.patch msk16/b0/load_gates.patch
 
 ifeq ($(DESIGN),trough_msk)
 
