@@ -53,3 +53,18 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
+
+# The registers that drive key_data and key_valid sit below the box units' new gates on the
+# same tree, so their spread is the skew that the key outputs' budgets see.
+set key_values {}
+foreach pin [get_fanin -to [get_ports key_*] -startpoints_only] {
+  if { [get_property $pin is_clock] eq "1" || [get_property $pin direction] eq "input" } {
+    lappend key_values [expr { [arrival $pin] - [arrival [get_property [get_clocks clk_pix] sources]] }]
+  }
+}
+if { [llength $key_values] == 0 } {
+  utl::error FLW 996 "no registers drive the key outputs"
+}
+puts [format "%-10s %-10s %6d %8.3f %8.3f %8.3f" clk_pix key_out [llength $key_values] \
+  [expr { [tcl::mathop::+ {*}$key_values] / [llength $key_values] }] \
+  [tcl::mathfunc::min {*}$key_values] [tcl::mathfunc::max {*}$key_values]]
