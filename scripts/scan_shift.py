@@ -123,12 +123,16 @@ def escaped(name):
     return "\\" + name + " "
 
 
+def is_diode(cell):
+    return cell.startswith("sg13g2_antenna")
+
+
 def break_netlist(path, output, kind):
     text, instances, loads = parse(path)
     if kind == "swap":
-        # the first loads of scan_in[0] and scan_in[1] trade inputs
-        first = loads.get("scan_in[0]", [])
-        second = loads.get("scan_in[1]", [])
+        # the first loads of scan_in[0] and scan_in[1] trade inputs, antenna diodes left aside
+        first = [load for load in loads.get("scan_in[0]", []) if not is_diode(instances[load[0]][0])]
+        second = [load for load in loads.get("scan_in[1]", []) if not is_diode(instances[load[0]][0])]
         if len(first) != 1 or len(second) != 1:
             sys.exit("break: scan_in[0] or scan_in[1] has no single load")
         (name_a, pin_a), (name_b, pin_b) = first[0], second[0]
