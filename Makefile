@@ -50,6 +50,7 @@ ci: a1_src b0_src
 	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0
 	python3 scripts/power_units.py --self-test
 	python3 scripts/power_candidates.py --self-test
+	python3 scripts/power_field.py --self-test
 
 .PHONY: ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0
 ci_part_a0: gpl check_test
@@ -203,7 +204,7 @@ $(FLOOR_DIR)/$(DESIGN).odb: $(FLOOR_DIR)/inputs.sha256
 
 # spares, scan chains, ties by place, pins and global placement
 $(GPL_DIR)/inputs.sha256: $(FLOOR_DIR)/$(DESIGN).odb FORCE
-	$(call stamp,$(FLOOR_DIR)/$(DESIGN).odb $(FLOOR_DIR)/$(DESIGN).sdc $(GPL_HOOKS) $(FLOW_FILES),$(GPL_SETTINGS))
+	$(call stamp,$(FLOOR_DIR)/$(DESIGN).odb $(FLOOR_DIR)/$(DESIGN).sdc $(GPL_HOOKS) $(PIN_TABLE) $(FLOW_FILES),$(GPL_SETTINGS))
 
 $(GPL_DIR)/$(DESIGN).odb: $(GPL_DIR)/inputs.sha256
 	rm -f $(RESULTS)/3_*

@@ -224,9 +224,9 @@ def unit_by_name(name, cell):
     found = re.match(r"^u_renderer\.g_lane\[(\d)\]\.(.*)$", name)
     if found:
         lane, rest = found.groups()
-        box = re.match(r"^g_box\[(\d)\]\.(u_box|u_table)\.", rest)
+        box = re.match(r"^g_box\[(\d)\]\.(u_box|u_box_gate|u_table)\.", rest)
         if box:
-            if box.group(2) == "u_box":
+            if box.group(2) != "u_table":
                 return f"renderer box unit {4 * int(lane) + int(box.group(1))}"
             return "renderer span tables"
         if rest.startswith("u_load."):
@@ -901,6 +901,9 @@ TEST_NETS = [
 ]
 
 
+BOX_GATE_NAME = "u_renderer.g_lane\\[1\\].g_box\\[2\\].u_box_gate.u_cell"
+
+
 def write_case(folder, tsv_lines, components, nets):
     lef = os.path.join(folder, "cells.lef")
     layout = os.path.join(folder, "case.def")
@@ -930,6 +933,8 @@ def self_test():
         ("a clean table", good, TEST_COMPONENTS, TEST_NETS, 0, "unit totals add up"),
         ("an unparsable line", good[:3] + ["u_flattener.state$_DFF_P_\tsg13g2_sdfrbpq_1\tone\t0\t0\t1"] + good[4:],
          TEST_COMPONENTS, TEST_NETS, 1, "instances.tsv:5: cannot parse"),
+        ("a box unit's clock gate", good + [test_row(BOX_GATE_NAME, "sg13g2_nand2_1", "1e-06")],
+         TEST_COMPONENTS + [(BOX_GATE_NAME, "sg13g2_nand2_1")], TEST_NETS, 0, "renderer box unit 6 "),
         ("an instance of no unit", good + [test_row("_000002_", "sg13g2_nand2_1", "1e-06")],
          TEST_COMPONENTS + [("_000002_", "sg13g2_nand2_1")], TEST_NETS, 1, "instances.tsv:9: _000002_ is in no unit"),
     ]
