@@ -31,6 +31,13 @@ b0_%: $(B0_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory FLOW_CONFIG=msk16/b0/config.mk DESIGN=trough_msk16 BUILD=$(B0_DIR) \
 	  LEVEL=trough_msk16_b0 RTL_FILES="$$($(MSK16_FILES) $(B0_DIR)/design.json)" SDC_FILE=$(B0_SDC) $*
 
+# revision 1's pins, which B0 keeps: make b0_pin_table writes msk16/b0/pins.tcl again from
+# revision 1's final layout
+.PHONY: b0_pin_table
+b0_pin_table:
+	$(MAKE) --no-print-directory msk16_final
+	python3 scripts/pin_table.py $(MSK16_DIR)/final/trough_msk16.def msk16/b0/pins.tcl
+
 # B0's hand-off views in a folder of their own, read back, and their outline and pins against
 # revision 2's
 .PHONY: b0_compare_views handoff_b0
