@@ -61,3 +61,19 @@ trough_msk16-r2,setup_slack_ns,1.17953
 trough_msk16-r2,synth_cells,67568
 trough_msk16-r2,timed_endpoints,60277
 trough_msk16-r2,wire_length_um,4.03685e+06
+trough_msk16_b0,bench_key_latency,6
+trough_msk16_b0,bench_line_cycles,307
+trough_msk16_b0,bench_run_cycles,20663
+trough_msk16_b0,cell_area_um2,1.45542e+06
+trough_msk16_b0,core_area_um2,4.55955e+06
+trough_msk16_b0,die_area_um2,4.65453e+06
+trough_msk16_b0,excepted_endpoints,10158
+trough_msk16_b0,exceptions,52
+trough_msk16_b0,hold_slack_ns,0.076632
+trough_msk16_b0,max_delays_ns,40.986
+trough_msk16_b0,period_ns,7.518
+trough_msk16_b0,power_mw,11.3471
+trough_msk16_b0,setup_slack_ns,1.22782
+trough_msk16_b0,synth_cells,69761
+trough_msk16_b0,timed_endpoints,62447
+trough_msk16_b0,wire_length_um,4.32804e+06
