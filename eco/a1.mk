@@ -19,7 +19,7 @@ A1_SOURCES   = $(shell git ls-files rtl tb model tests constraints design.json 2
 A1_SDC       = $(A1_SRC)/constraints/trough_msk.sdc
 A1_RTL_FILES = $(addprefix $(A1_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-A1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+A1_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(A1_WORK)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(abspath $(A1_SDC))
 

@@ -46,7 +46,7 @@ R2_RESULTS := $(R2_WORK)/results/$(PLATFORM)/$(DESIGN)/base
 R2_LOGS    := $(R2_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
 R2_VIEWS   := $(R2_DIR)/$(DESIGN)
 
-R2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+R2_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(R2_WORK)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(R2_SDC)
 
