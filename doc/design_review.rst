@@ -1169,8 +1169,8 @@ its section on B0, the proposed locked limits, and the renderer, lane and SRAM
 wrapper RTL with the bench's key checker, models and cases. The review's
 power shares were estimates from the kit's Liberty tables and the RTL, with
 no power run behind them. The first step of B0, the bench made ready and
-revision 2's power measured, is done. The rest is B0's own work, and each row
-names the test or run that will cover it there.
+revision 2's power measured, was done first. B0 is now built and signed off,
+and each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -1194,8 +1194,12 @@ names the test or run that will cover it there.
        intersect box with no span still zeroes its key. Its coverage is
        cleared or masked when it stops, and the gate opens by the lane's
        first pair, which for lane 0 is the strobe cycle.
-     - The locked bench on B0's RTL and netlists: right_edge, reset_pix and
-       the gate-level runs from all ones and random starts.
+     - Fixed in the box_gates patch: the coverage is masked while the box
+       has no span, and the gate opens on the strobe for lane 0. Run
+       b0-record: bench 17 of 17 on the RTL with right_edge and reset_pix,
+       gatesim 24 of 24 on the synthesized and final netlists from all ones
+       and random starts (Run record "trough_msk16 stepping B0"), and
+       ``scripts/random_start.sh`` in make ci.
    * - B2
      - A goal on power_mw alone can be met without a design change, by a
        window on the workload's idle stretch or by the slow corner, since
@@ -1205,7 +1209,10 @@ names the test or run that will cover it there.
      - B0's locked limits fix the power table's mode (func) and corner
        (typ_1p20V_25C), and B0's configuration sets no other power key, so
        the workload run and its window stay revision 2's.
-     - The lock check and B0's sign-off, with the configuration read.
+     - ``signoff/trough_msk16_b0.toml`` has no [power] table and no other
+       power key, and the lock check passes 3 of 3 in run b0-record, so the
+       power of 11.35 mW comes from revision 2's workload, window, mode and
+       corner.
    * - B3
      - The power goal was not derived from a measurement, and the largest
        consumer was out of reach. Each lane reads every chord word of its
@@ -1224,8 +1231,11 @@ names the test or run that will cover it there.
        enables are already driven only on an access, and read skipping is
        added.
      - Run record "Bench ready for stepping B0", run record "Revision 2
-       power by unit", then B0's sign-off against the goal set from that
-       record.
+       power by unit", then run b0-record: power_mw 11.347 against the goal
+       of 14.0, with the chord_reads patch passing the locked bench. A copy
+       whose range drops each box's last line fails all 12 runs
+       (``msk16/b0/short_range.sh``, Run record "trough_msk16 stepping
+       B0").
    * - B4
      - Revision 2 and B0 would both ship as trough_msk16 with the same
        outline, pins and 0x804 value, although their base layers and Liberty
@@ -1238,8 +1248,11 @@ names the test or run that will cover it there.
        released in a folder of their own, and the integration notes map each
        chip stepping to its block stepping, release and views, and state
        that the revision code names the programming model.
-     - B0's hand-off views read back, with outline and pins compared with
-       revision 2's.
+     - B0's views in ``build/msk16_b0/handoff/trough_msk16``, read back by
+       ``scripts/check_views.py`` and compared with revision 2's by
+       ``scripts/compare_views.py`` in make signoff (10 of 10 items, after
+       B0 took revision 1's pins, Run record "trough_msk16 stepping B0"),
+       and the stepping table of the integration notes.
    * - B5
      - The release rule required SIGNOFF PASS for B0, while a power goal
        still missed after the allowed attempts leaves B0 SIGNOFF OPEN, which
@@ -1251,7 +1264,9 @@ names the test or run that will cover it there.
        says that B0 is not signed off. The locked tb/pending row stays ``*``,
        and the released levels are held to an empty pending list by their
        release bars.
-     - The release run of Release 1.3.
+     - The power goal was met (13.24 mW with candidates a and d, 11.35 mW
+       with a, b and d), so B0 needs no pending row, and the release run of Release 1.3 must give SIGNOFF PASS for
+       all five levels (Run record "Release 1.3").
 
 Three lesser points are in the plan: a gate in reg_if must open in the
 cycle of the pin-registered request, since the bench expects one clk_ctl

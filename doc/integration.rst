@@ -593,6 +593,61 @@ of static IR drop and 17.82 mW on the workload (run release-1.2-r2, Run record
 (Run record "trough_msk16 revision 2 netlist edit"). The clock trees are
 revision 1's, so the insertion delays above hold for revision 2.
 
+Stepping B0
+-----------
+
+Stepping B0 of trough_msk16 is a new mask set that builds revision 2's design
+from the RTL with less power (Trough-MSK block plan, trough_msk16 stepping
+B0). It is a drop-in replacement for revision 2: the outline, the pins with
+their layers, shapes, places and order, the supply pins, the ports, the port
+budgets and the programming model are revision 2's, and its identification
+register reads 0x00000210 as revision 2's does. The revision code names the
+programming model, which B0 keeps, not the mask set. The chip tells its
+steppings apart by its own identification.
+
+Every view keeps the name trough_msk16, because the chip instantiates one
+stepping at a time, so B0's views are released in a folder of their own,
+``build/msk16_b0/handoff/trough_msk16``, with the file names of the table
+above. The chip must take all views of the block from one stepping and never
+mix them. Its base layers, netlist, Liberty arcs and parasitics differ from
+revision 2's, so a chip that moves to B0 needs a full block mask set and must
+time and verify the block again with B0's views.
+
+=============  ===============  ========  ==================================  ======
+chip stepping  block stepping   first     views                               0x804
+                                release
+=============  ===============  ========  ==================================  ======
+switcher with  A0               1.0       ``build/handoff/a0``                0x0
+12 boxes       A1               1.0       ``build/handoff/a1``                0x0
+switcher with  revision 1       1.1       ``build/msk16/handoff``             0x110
+16 boxes       revision 2       1.2       ``build/msk16_r2/handoff``          0x210
+               B0               1.3       ``build/msk16_b0/handoff``          0x210
+=============  ===============  ========  ==================================  ======
+
+``make handoff`` writes every stepping's views, and ``make signoff`` compares
+B0's abstract and Liberty pins with revision 2's (``scripts/compare_views.py``).
+
+B0's figures (run b0-record, Run record "trough_msk16 stepping B0") differ
+from revision 2's where the chip sees them as follows:
+
+=======================================  ==================  ==================
+item                                     revision 2          B0
+=======================================  ==================  ==================
+power, workload                          17.82 mW            11.35 mW
+setup, slow corner (core, pix, ctl)      +1.179, +2.421,     +1.228, +2.746,
+                                         +8.485 ns           +8.408 ns
+hold, fast corner (core, pix, ctl)       +0.077, +0.067,     +0.077, +0.085,
+                                         +0.089 ns           +0.086 ns
+clk_pix insertion at the key output      1.654 ns            1.904 ns
+registers, slow corner
+clk_core insertion at the registers,     2.073 ns            1.941 ns
+slow corner, mean
+static IR drop                           0.073%              0.057%
+spare cells                              those of the        all 702 unused,
+                                         netlist edit used   at revision 1's
+                                                             recipe
+=======================================  ==================  ==================
+
 Open points
 ===========
 

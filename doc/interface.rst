@@ -882,3 +882,19 @@ Requests that meet at revision 2
      - upper_boxes is set with the write's reg_ack. That comes after the
        release, or during the reset for a write that clk_core completed just
        before the assertion (Register port).
+
+Stepping B0
+-----------
+
+Stepping B0 is a new mask set with revision 2's ports, pins, clocks, port
+budgets and registers (Trough-MSK block plan, trough_msk16 stepping B0). It
+reads 0x00000210 at 0x804, since its programming model is revision 2's, and
+0x805 and every rule of the sections on revision 2 hold for it unchanged.
+
+The one change visible at the ports is timing within the limits above: each
+lane skips the chord reads of a box whose lines do not include the requested
+line, so a line takes fewer clk_core cycles than on revision 2 and the
+line-cycle report at 0x803 reads lower. The bound of 656 cycles, the key
+latency of at most 8 clk_pix cycles and the order of every event are
+unchanged. Software that needs to tell B0 from revision 2 must use the chip's
+own identification.

@@ -1444,6 +1444,165 @@ to 0x805 expects a reserved address, changes with the bench's patch.
   leaves reset. Both bits clear.
 * 72 lines of 16 boxes with 12 crossings each under keep_off_raster.
 
+trough_msk16 stepping B0
+========================
+
+Stepping B0 is a new mask set of trough_msk16. It builds revision 2's design
+from the RTL and recovers power, and it replaces revision 2 in the chip
+without change: the outline, pins, pin order and pin shapes, the ports and
+budgets and the programming model are revision 2's, so 0x804 reads
+0x00000210 and 0x805 behaves as specified for revision 2. Every view keeps
+the name trough_msk16. Revision 1, revision 2, A0 and A1 stay released.
+
+Sources and name
+----------------
+
+B0's sources are revision 2's patched sources (A1's sources, the derivative's
+patches and the options patch) with B0's own patches on top, which make
+applies to a copy in ``build/msk16_b0``. The level is ``trough_msk16_b0``
+(``signoff/trough_msk16_b0.toml``), which includes B0's locked limits:
+trough_msk16's limits and outline goal, power_mw at most 14.0 mW, and the
+power table's mode (func) and corner (typ_1p20V_25C). The configuration sets
+no other power key, so the workload run and its window are revision 2's and
+the figure moves only with the design. The bench is the locked one, with
+only the source folder changed.
+
+==================  ==========================================================
+patch               change and reason
+==================  ==========================================================
+options             revision 2's option register as RTL. The join of the two
+                    domain resets stands in a wrapper (reset_join), and the
+                    constraints name the option flops by their RTL names.
+chord_reads         each lane keeps the first and last line of each box's
+                    chords and skips the reads of a box whose range misses
+                    the line (candidate a, 2.55 mW estimated)
+box_gates           each render box unit stops while its box has no span or
+                    its lane's pairs do not pass, and the renderer's line
+                    numbers and read address take gates (candidate b,
+                    1.35 mW estimated)
+load_gates          25 gates on register groups that loaded on few of the
+                    edges that clocked them (candidate d, 2.79 mW estimated)
+==================  ==========================================================
+
+The estimates are those of Run record "Revision 2 power by unit". Candidates
+c (gates at branch roots, 0.15 mW) and e (repair buffers on slack-rich paths,
+0.02 mW) were not built, since the goal was met without them.
+
+Chord reads
+-----------
+
+Every run of the flattener writes all 128 chord slots of every box, starting
+with address 0 of bank 0, and a disabled box or an empty slot gets a word
+whose valid bit is clear. Each lane registers the chord writes that it sees
+and keeps, for each of its boxes, a valid bit and the smallest first and
+largest last line of the valid words. The write to address 0 of bank 0 opens
+the box's range again, so the range always belongs to the latest run. On a
+requested line, a box whose range misses the line (or that has no valid
+word) is not read: the lane goes from READ straight to DRAIN, and the span
+former writes the box's header and an empty span list, exactly as after 64
+reads in which every chord misses. Line cycles fall (309 to 307 at the
+workload, 302 to 235 in right_edge), which the interface allows.
+
+Render box units
+----------------
+
+Each box unit's clock gate opens while its lane's pairs pass and its box has
+at least one span on the line. Lane 0's pairs start in the strobe cycle
+itself, so its gate opens on the strobe. A stopped unit keeps the coverage of
+its last pair, and its flops have no reset, so its coverage outputs are
+masked to 0 while its box has no span. That is what a running unit gives,
+and the box's operation still combines it, so an enabled intersect box with
+no span zeroes its key. The span table does not change while a line is
+shown, since a load waits for the line to end and a load cut by the strobe
+leaves its line unshown.
+
+Load-enabled registers
+----------------------
+
+A gate whose enable is the group's load condition replaces the load enable
+of the span buffer and descriptor read registers, the bridge's access and
+read registers, nine groups of line control's core half, the pixel half's
+line numbers, and reg_if's bridge, read-data, frame-count and maximum
+registers. The read-data gate of reg_if opens on the local strobe, which
+comes from the pin registers, so an access at 0x200 and above still takes
+one clk_ctl cycle. The capture registers of the macros keep their names and
+their place beside the data-out pins. The pin registers of reg_if and line
+control load on every edge and keep their free clock.
+
+Every added gate is the kit's latch-based gate behind the clock_gate wrapper,
+with its test enable on scan_en. Their enables are timed by the sign-off at
+the slow corner with the tree built, among all endpoints.
+
+Floorplan
+---------
+
+The floorplan is revision 1's, found by the same settings and queries on
+the same outline: macros, lane bands, channels, power grid, clock entry
+points and spare clusters. The 13 macros stand exactly where revision 1 has
+them. The pins are the exception. The pin placer follows the placement, and
+in B0's first layout it moved 72 of 157 pins, so B0 places every signal pin
+from a table generated from revision 1's final DEF (``msk16/b0/pins.tcl``,
+``make b0_pin_table``).
+
+Figures
+-------
+
+Revision 2's figures are those of run release-1.2-r2 and B0's those of run
+b0-record (Run record "trough_msk16 stepping B0"), which also holds the power
+of every unit and each attempt. Field figures are estimates of
+``scripts/power_field.py`` for a 1080p60 field with the workload's 16 boxes.
+
+=========================================  ================  ================
+figure                                     revision 2        B0
+=========================================  ================  ================
+power, workload                            17.82 mW          11.35 mW
+clock, sequential, combinational, macro    5.80, 11.02,      4.42, 6.16,
+                                           0.88, 0.12 mW     0.70, 0.06 mW
+power at field duty, estimated             16.33 mW          6.93 mW
+lanes and chord banks, workload            3.89 mW           2.06 mW
+render box units, workload                 1.71 mW           0.66 mW
+flattener, workload                        2.64 mW           2.38 mW
+clock trees (core, pix, ctl), workload     3.70, 1.83,       3.08, 1.05,
+                                           0.25 mW           0.20 mW
+clock gates                                150               193
+clock tree cells                           2,731             2,922
+insertion at the slow corner, mean and     core 2.073 and    core 1.941 and
+spread (registers)                         0.262, pix 1.652  0.213, pix 1.924
+                                           and 0.240, ctl    and 0.409, ctl
+                                           0.695 and 0.029   0.793 and 0.031
+                                           ns (revision 1)   ns
+key output registers, insertion and        1.654 and 0.042   1.904 and 0.022
+spread                                     ns                ns
+setup, slow corner (core, pix, ctl)        +1.179, +2.421,   +1.228, +2.746,
+                                           +8.485 ns         +8.408 ns
+hold, fast corner (core, pix, ctl)         +0.077, +0.067,   +0.077, +0.085,
+                                           +0.089 ns         +0.086 ns
+sorter loop setup (flow)                   2.362 ns          2.197 ns
+line cycles, key latency                   309, 6            307, 6
+static IR drop                             0.073%            0.057%
+cell area                                  1,401,016 um2     1,455,416 um2
+utilization, spares counted                57.1%             58.3%
+placed instances                           79,323            82,503
+=========================================  ================  ================
+
+The clk_core tree is shorter, because the bridge's and line control's
+registers moved below gates. The box gates put the key output registers
+0.25 ns later, with 0.022 ns of spread, and clk_pix keeps +2.746 ns of setup
+with the port budgets timed on the built tree.
+
+Verification
+------------
+
+B0 runs the locked bench on its RTL, its synthesized netlist and its final
+netlist. Right_edge and reset_pix hold the box units' masking, and the
+gate-level runs from all ones and random starts hold it after a start with
+no reset. ``msk16/b0/short_range.sh`` shows that the bench fails a copy
+whose range test drops the last line of each box. B0's hand-off views are
+written to a folder of their own and compared with revision 2's by
+``scripts/compare_views.py``: macro name and size, each pin's direction,
+use, layers, shapes, positions and order, and the Liberty pins and
+directions.
+
 Release
 -------
 
@@ -1456,3 +1615,8 @@ Release 1.2.1 changes the bench alone, to make it ready for stepping B0: the
 fault words lie within their boxes' lines, revision 2's cases above are
 complete, and the twelve runs of each level stay under 40 s together. It must
 give SIGNOFF PASS for all four levels with the final DEFs of Release 1.2.
+
+Release 1.3 adds stepping B0. One ``make signoff`` from a clean checkout
+builds all five levels and must give SIGNOFF PASS for each, with every own
+check passing, and the final DEFs of A0, A1, revision 1 and revision 2 must
+be byte-equal to those of Release 1.2.1.
