@@ -50,6 +50,16 @@ b0_compare_views: FORCE
 handoff: handoff_b0
 handoff_b0: b0_compare_views
 
+# picture of B0's routed layout, coloured by unit as the derivative's
+.PHONY: b0_picture
+b0_picture: doc/layout_b0.png
+
+doc/layout_b0.png: $(B0_DIR)/final/trough_msk16.def flow/floorplan_image.py
+	DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
+	$(KLAYOUT_EXE) -zz -r flow/floorplan_image.py > $(B0_DIR)/final/floorplan_image.log 2>&1
+	ls -l $@
+	test $$(stat -c %s $@) -lt 307200
+
 endif
 
 ifeq ($(LEVEL),trough_msk16_b0)
