@@ -242,7 +242,7 @@ def self_test(def_path, work):
 
     # key_valid moved to the west edge must fail, where the layout itself has no pin fault
     text = open(def_path).read()
-    pattern = re.compile(r"(-\s+key_valid\s+\+\s+NET.*?\+\s+PLACED\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.S)
+    pattern = re.compile(r"(-\s+key_valid\s+\+\s+NET.*?\+\s+(?:PLACED|FIXED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.S)
     die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)", text, re.M)
     moved, count = pattern.subn(lambda match: match.group(1) + str(int(die.group(1)) + 360) + match.group(3),
                                 text, count=1)
