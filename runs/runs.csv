@@ -62,3 +62,8 @@ b0-d,2026-12-23,04b2bfb+,final,4,80091,57.4,0.646,2.076,2.438,0.000,0.078,0,0,14
 b0-ad,2026-12-23,9412dae,final,4,82532,58.1,1.263,2.057,2.142,0.000,0.078,0,0,1448510,b0.rst
 b0-abd,2026-12-23,dfebc5a,final,4,82370,58.3,1.162,2.637,4.535,0.000,0.062,0,0,1455376,b0.rst
 b0-record,2026-12-23,1812428,final,4,82503,58.3,1.222,2.825,2.991,0.000,0.087,0,0,1455416,b0.rst
+release-1.3-A0,2026-12-23,e187378,signoff,3,63868,57.0,0.935,1.468,8.566,0.000,0.069,0,0,1106080,release_1_3.rst
+release-1.3-A1,2026-12-23,e187378,signoff,3,63868,57.0,0.935,1.468,8.579,0.000,0.069,0,0,1106080,release_1_3.rst
+release-1.3-msk16,2026-12-23,e187378,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_3.rst
+release-1.3-r2,2026-12-23,e187378,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_3.rst
+release-1.3-b0,2026-12-23,e187378,signoff,4,82503,58.3,1.228,2.746,8.408,0.000,0.077,0,0,1455416,release_1_3.rst
