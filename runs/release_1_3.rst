@@ -30,7 +30,19 @@ The self-test moves key_valid to the west edge and looked only for a pin
 marked PLACED, while B0's pins, placed from revision 1's table, are FIXED.
 Commit c5c9568 lets it move either. B0's own checks and the comparison of its
 views then ran on the same layout (``make b0_checks_b0 b0_compare_views``)
-and passed, as listed below. A second whole run from a clean clone of commit c5c9568 followed.
+and passed, as listed below. The second whole run, in a clean clone of commit c5c9568, took 102
+minutes and ended with make's exit 0. It gave the same five verdicts, every
+record compared again, every own check of the five passed, B0's views
+compared equal to revision 2's, and the five final DEFs are byte-equal to
+those of the first run::
+
+  SIGNOFF PASS trough_msk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS trough_msk-a1: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS trough_msk16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS trough_msk16-r2: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS trough_msk16_b0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  compare_views: PASS, 10 of 10 items
+  make exit 0 after 6137 s
 
 B0's own checks on the release layout (commit c5c9568):
 
