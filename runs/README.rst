@@ -15,4 +15,7 @@ beside it.
 Setup and hold come from ``flow/report.tcl``, which reads the stage's
 database with both corners. Placement times ideal clocks from placement
 parasitics, the tree stage propagated clocks from placement parasitics, global
-routing its own routes, and the final stage the extracted SPEF.
+routing its own routes, and the final stage the extracted SPEF. Rows of the
+stage ``timing`` come from ``flow/period_study.tcl`` (``make
+b0_period_study``), which times a routed layout at another clk_core period
+with the sign-off's parasitics, one corner a session.

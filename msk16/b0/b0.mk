@@ -79,6 +79,56 @@ ci_b0: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins
 signoff_b0: gds views
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(LEVEL)
 
+# B0's routed layout timed at other clk_core periods with the sign-off's parasitics, setup at
+# the slow corner and hold at the fast one, each in a session of its own (make b0_period_study)
+.PHONY: period_study
+
+B0_PERIOD         = 7.518
+STUDY_PERIODS    ?= $(B0_PERIOD) 6.000
+STUDY_DIR        ?= $(BUILD)/period_study
+STUDY_ODB        ?= $(FINAL_DIR)/$(DESIGN).odb
+STUDY_PARASITICS ?= $(BUILD)/signoff/$(LEVEL)/parasitics
+STUDY_TIMING     ?= $(BUILD)/signoff/$(LEVEL)/timing/func
+STUDY_SDC_DIR     = $(patsubst %/,%,$(dir $(SDC_FILE)))
+.PRECIOUS: $(STUDY_DIR)/%/constraints/func.sdc
+
+STUDY_CORNER_setup = slow_1p08V_125C
+STUDY_CORNER_hold  = fast_1p32V_m40C
+STUDY_LIBS_setup   = $(LIBS_slow)
+STUDY_LIBS_hold    = $(LIBS_fast)
+
+period_study: $(foreach period,$(STUDY_PERIODS),$(foreach check,setup hold,$(STUDY_DIR)/$(period)/$(check)/summary.txt))
+	$(foreach period,$(STUDY_PERIODS),$(foreach check,setup hold,sed -n '1,/^$$/p' $(STUDY_DIR)/$(period)/$(check)/summary.txt && )) true
+
+# A copy of the constraints at each period. clk_core's period, its setup uncertainty of 3% and
+# the crossing bounds of one clk_core period follow it, and every other line stays as committed.
+$(STUDY_DIR)/%/constraints/func.sdc: FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(STUDY_SDC_DIR)/*.sdc $(@D)
+	uncertainty=$$(awk 'BEGIN { printf "%.3f", 0.03 * $* }') && \
+	sed -i -e 's/^set periods {clk_core $(subst .,\.,$(B0_PERIOD)) /set periods {clk_core $* /' \
+	  -e "s/^set setup_uncertainty {clk_core [0-9.]* /set setup_uncertainty {clk_core $$uncertainty /" $(@D)/clocks.sdc && \
+	grep -q "^set setup_uncertainty {clk_core $$uncertainty " $(@D)/clocks.sdc
+	grep -q '^set periods {clk_core $* ' $(@D)/clocks.sdc
+	sed -i 's/^set_max_delay $(subst .,\.,$(B0_PERIOD)) /set_max_delay $* /' $(@D)/crossings.sdc $(@D)/trough_msk.sdc
+	test $$(grep -c '^set_max_delay $* ' $(@D)/crossings.sdc) -eq \
+	  $$(grep -c '^set_max_delay $(subst .,\.,$(B0_PERIOD)) ' $(STUDY_SDC_DIR)/crossings.sdc)
+	! grep -q '$(subst .,\.,$(B0_PERIOD))' $(@D)/*.sdc || test $* = $(B0_PERIOD)
+	test $* != $(B0_PERIOD) || diff -r $(STUDY_SDC_DIR) $(@D)
+
+# At B0's own period each endpoint is also compared with the sign-off's slack.
+define study_rule
+$(STUDY_DIR)/%/$(1)/summary.txt: $(STUDY_DIR)/%/constraints/func.sdc flow/period_study.tcl FORCE
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	test -f $(STUDY_ODB) && test -f $(STUDY_PARASITICS)/$(STUDY_CORNER_$(1)).spef
+	CHECK=$(1) CORNER=$(STUDY_CORNER_$(1)) LIB_FILES="$(STUDY_LIBS_$(1))" ODB_FILE=$(STUDY_ODB) \
+	SPEF_FILE=$(STUDY_PARASITICS)/$(STUDY_CORNER_$(1)).spef SDC_FILE=$$< REPORT_DIR=$$(@D) \
+	SIGNOFF_FACTS=$$(if $$(filter $(B0_PERIOD),$$*),$(STUDY_TIMING)/$(STUDY_CORNER_$(1))/sta.tsv) \
+	$(PNR_CMD) flow/period_study.tcl > $$(@D)/study.log 2>&1 || { rm -f $$@; tail -5 $$(@D)/study.log; exit 1; }
+	grep -q '^== end' $$@
+endef
+$(foreach check,setup hold,$(eval $(call study_rule,$(check))))
+
 checks_b0: check_final check_scan check_x check_targets check_pins checks_self_test \
 		check_scan_clocks check_scan_clocks_self_test
 	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(FINAL_DIR)/$(DESIGN).def \
