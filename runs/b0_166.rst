@@ -352,13 +352,13 @@ the same two results (-0.0002 and +0.0008 ns).
 Power at 6.000 ns
 =================
 
-The sign-off command's power check ran on a scratch configuration in
-``build/power_6ns``, copies of ``signoff/trough_msk16_b0.toml``, of its
-limits and of B0's ``design.json`` that differ from the committed files only
-as follows::
+The sign-off command's power check ran on a scratch configuration that
+``scripts/period_config.py`` writes beside the constraint copies. Its copies
+of ``signoff/trough_msk16_b0.toml``, of its limits and of B0's
+``design.json`` differ from the committed files only as follows::
 
-  include = "build/power_6ns/trough_msk16_b0.limits.toml"
-  design = "build/power_6ns/design.json"
+  include = "build/msk16_b0/period_study/6.000/power_config/trough_msk16_b0.limits.toml"
+  design = "build/msk16_b0/period_study/6.000/power_config/design.json"
   build = "RELEASE/trough_msk16"
   sdc = ["build/msk16_b0/period_study/6.000/constraints/func.sdc"]
   sdc = ["build/msk16_b0/period_study/6.000/constraints/shift.sdc"]
@@ -371,12 +371,15 @@ The workload run (test=workload) is the same run with the same cases. Only
 the bench's +period_ns follows design.json's first clock, so its clk_core
 runs at 6.000 ns::
 
-  signoff run build/power_6ns/trough_msk16_b0.toml --only power -j 4 --out build/signoff/power_6ns -v
+  make b0_period_power STUDY_VIEWS=RELEASE/trough_msk16
 
-  PASS  power        5 of 5 items passed, 240 s
+  PASS  power        5 of 5 items passed
           pass total: 12.04 mW on the run test=workload,cases=cases, mode func, corner typ_1p20V_25C
           pass period/clk_core: the workload test=workload,cases=cases runs clk_core at 6 ns, and the mode func signs it off at 6 ns
           note: activity comes from a run without cell delays, so glitch power is left out
+
+Without ``STUDY_VIEWS`` the target reads B0's own views after ``make
+b0_gds b0_views``. The check took about four and a half minutes.
 
 The run on the final netlist ended with BENCH PASS and printed line_cycles
 307, key_latency 6 and run_cycles 20,669 (20,663 at 7.518 ns).

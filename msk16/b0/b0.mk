@@ -129,6 +129,19 @@ $(STUDY_DIR)/%/$(1)/summary.txt: $(STUDY_DIR)/%/constraints/func.sdc flow/period
 endef
 $(foreach check,setup hold,$(eval $(call study_rule,$(check))))
 
+# the workload's power at the first period of the study, by the sign-off's power check on a
+# scratch configuration beside the constraint copies (make b0_period_power)
+.PHONY: period_power
+STUDY_POWER_PERIOD ?= $(word 2,$(STUDY_PERIODS))
+STUDY_VIEWS        ?= $(BUILD)/$(DESIGN)
+
+period_power: $(STUDY_DIR)/$(STUDY_POWER_PERIOD)/constraints/func.sdc
+	python3 scripts/period_config.py --config signoff/$(LEVEL).toml --design $(BUILD)/design.json \
+	  --views $(STUDY_VIEWS) --constraints $(STUDY_DIR)/$(STUDY_POWER_PERIOD)/constraints \
+	  --period $(STUDY_POWER_PERIOD) --out $(STUDY_DIR)/$(STUDY_POWER_PERIOD)/power_config
+	signoff run $(STUDY_DIR)/$(STUDY_POWER_PERIOD)/power_config/$(LEVEL).toml --only power -v \
+	  --out $(STUDY_DIR)/$(STUDY_POWER_PERIOD)/power
+
 checks_b0: check_final check_scan check_x check_targets check_pins checks_self_test \
 		check_scan_clocks check_scan_clocks_self_test
 	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(FINAL_DIR)/$(DESIGN).def \
