@@ -648,6 +648,14 @@ Requests that meet
      - The request is held in clk_core, and a newer one replaces a held one.
        A replaced line is not computed, so at its strobe it is sent as zeros
        and late_line is set.
+   * - line-done for a line while the line-done of the line before is still
+       crossing to clk_pix (for example while clk_pix is stopped)
+     - The later line-done waits in clk_core and follows once the earlier
+       transfer has ended, and a still later one replaces the waiting one.
+       The renderer keeps only the latest line-done that it has not yet
+       loaded, so the later line is keyed as usual if its spans are loaded
+       before its strobe. A line whose line-done is replaced before its load
+       starts is sent as zeros, and late_line is set.
    * - vid_frame during a run or while a run waits for idle lanes
      - The run restarts from box 0 and flatten_overrun is set. chords_valid
        stays clear, and frame_count counts only the run that completes.
