@@ -1,7 +1,8 @@
 # trough_msk16 stepping B0: revision 2's sources with B0's own patches, laid out afresh by the
 # derivative's flow and settings on revision 1's outline, in a folder of its own
 
-B0_PATCHES := msk16/b0/options.patch msk16/b0/chord_reads.patch msk16/b0/box_gates.patch msk16/b0/load_gates.patch
+B0_PATCHES := msk16/b0/options.patch msk16/b0/chord_reads.patch msk16/b0/box_gates.patch msk16/b0/load_gates.patch \
+              msk16/b0/bench_cases.patch
 
 ifeq ($(DESIGN),trough_msk)
 
@@ -21,6 +22,7 @@ $(B0_DIR)/design.json: $(B0_DIR)/src.sha256
 	for patch in $(B0_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(B0_SRC) < $$patch || exit 1; \
 	done
+	cd $(B0_SRC) && python3 model/make_cases.py > /dev/null
 	python3 msk16/r2/derive.py $(R2_DIR)/design.json $(R2_SRC) $(B0_SRC) > $@.new
 	mv $@.new $@
 
