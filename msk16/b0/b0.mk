@@ -2,7 +2,7 @@
 # derivative's flow and settings on revision 1's outline, in a folder of its own
 
 B0_PATCHES := msk16/b0/options.patch msk16/b0/chord_reads.patch msk16/b0/box_gates.patch msk16/b0/load_gates.patch \
-              msk16/b0/bench_cases.patch
+              msk16/b0/bench_cases.patch msk16/b0/read_ranges.patch
 
 ifeq ($(DESIGN),trough_msk)
 
@@ -51,6 +51,20 @@ b0_compare_views: FORCE
 
 handoff: handoff_b0
 handoff_b0: b0_compare_views
+
+# the bench on range tests that drop the last line of each box or keep one line past it, which
+# it must fail, and on an equivalent of each, which it must pass (exit 1). make signoff runs them
+# with B0's own checks, at the top level, since the scripts call make b0_src themselves.
+.PHONY: b0_range_checks
+b0_checks_b0: b0_range_checks
+
+b0_range_checks: $(B0_DIR)/design.json
+	WORK=$(B0_DIR)/range_checks/short msk16/b0/short_range.sh
+	WORK=$(B0_DIR)/range_checks/wide msk16/b0/wide_range.sh
+	status=0; WORK=$(B0_DIR)/range_checks/short_equivalent msk16/b0/short_range.sh --equivalent || status=$$?; \
+	  test $$status -eq 1
+	status=0; WORK=$(B0_DIR)/range_checks/wide_equivalent msk16/b0/wide_range.sh --equivalent || status=$$?; \
+	  test $$status -eq 1
 
 # picture of B0's routed layout, coloured by unit as the derivative's
 .PHONY: b0_picture
