@@ -1275,3 +1275,72 @@ and bank by the instance names g_lane[N] and g_bank[N], which B0 keeps; and
 the workload's 48-line frames run the flattener about twenty times as often
 as a 1080p60 field (21.9 times for the runs alone in the record), so each
 candidate's share is also given at field duty.
+
+Review of Release 1.3
+=====================
+
+Release 1.3 was read, not run again, after B0 was released. The bench lock
+was lifted for these rows, and no RTL, constraint or layout changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G3
+     - B0's mutant draw caught 29 of 30 and 19 of 20. The start case of
+       lane 3's blank_line stuck at 0 (lane.sv:148) passed every run,
+       because no case gave lane 3 a blank line inside the lines it still
+       holds from the run before, once reads outside a box's lines are
+       skipped. '!req' inverted in the clear of line control's pending
+       line-done (handshake_src.sv:62) passed, because no case sent a
+       line-done while the one before was still crossing.
+     - medium
+     - The interface now states what a line-done does while the one before
+       is still crossing (Trough-MSK interface, Requests that meet). A last
+       frame of reg_port, in the common cases and so run by all five
+       levels, stops clk_pix while line 21 is computed, so that the
+       line-done of line 22 waits behind it, and line 22 must be keyed. On
+       B0, hold_rewrite disables a box on lines 2 to 11 before its second
+       run, whose lines 2 to 11 must then be zero while lane 3 still holds
+       the box's lines, and reg_port's second frame is described as B0 runs
+       it.
+     - Run record "B0 bench: survivors, read lines and run times": B0's
+       draw catches 30 of 30 and 20 of 20, the first mutant failing at
+       frame 3 line 2 of hold_rewrite and the second at frame 2 line 22 of
+       reg_port; Release 1.3.1 gives the mutant figures of all five draws.
+   * - G4
+     - A B0 whose range test keeps one line past each box's last line reads
+       more chord words, keys the same pixels and passed all 12 runs.
+     - medium
+     - On B0 the chord bank model hands every clock edge and read to the
+       bench, which splits a lane's edges into one burst a line, finds the
+       lines that a burst can belong to from its own strobes, and fails any
+       read of a box outside the lines of its chords in the runs that the
+       lanes can hold, as the model computes them from the descriptors.
+       ``msk16/b0/wide_range.sh`` runs the bench on a copy whose range is
+       one line wider and passes only when the bench fails, beside
+       ``msk16/b0/short_range.sh``. Each reports a failure on a copy with an
+       equivalent range test, and make signoff runs all four.
+     - Run record "B0 bench: survivors, read lines and run times": the
+       widened copy fails 12 of 12 runs with a read outside its box's
+       lines, the equivalent copies pass 12 of 12, and B0 passes its bench
+       and the gate-level runs with the check in.
+   * - G5
+     - B0's twelve runs took 39.7 s in Release 1.3's release run and 45.5 s
+       in its second, against the sign-off command's 40 s guide, before any
+       new case.
+     - minor
+     - reset_core, reset_pix, frame_phase and status_events move to lines
+       of 1,007 clocks on B0, apart from lines whose groups need 1,100 and
+       one line that keeps reset_core's clock phase. The remaining time is
+       mostly the 20-line run windows after each frame start, which the
+       plan's bound on run length fixes, so the runs fall by about 3%
+       only.
+     - Run record "B0 bench: survivors, read lines and run times" for the
+       time of each run before and after, and Run record "Release 1.3.1"
+       for the run times of all five levels in the release run.

@@ -1593,11 +1593,19 @@ with the port budgets timed on the built tree.
 Verification
 ------------
 
-B0 runs the locked bench on its RTL, its synthesized netlist and its final
+B0 runs its bench on its RTL, its synthesized netlist and its final
 netlist. Right_edge and reset_pix hold the box units' masking, and the
 gate-level runs from all ones and random starts hold it after a start with
-no reset. ``msk16/b0/short_range.sh`` shows that the bench fails a copy
-whose range test drops the last line of each box. B0's hand-off views are
+no reset. B0's bench is revision 2's with two patches of its own. In
+hold_rewrite a box of lane 3 is disabled between two runs, so that lines
+which lane 3 still holds for it must be blank during the second run, and
+four cases run on lines of 1,007 clocks. The chord bank model checks that a
+lane reads a box's words only on lines that the box's chords cross, with
+each read's line found from the bench's own strobes (Run record "B0 bench:
+survivors, read lines and run times"). ``msk16/b0/short_range.sh`` and
+``msk16/b0/wide_range.sh`` show that the bench fails copies whose range
+test drops the last line of each box or keeps one line past it, and that it
+passes an equivalent test. make signoff runs all four. B0's hand-off views are
 written to a folder of their own and compared with revision 2's by
 ``scripts/compare_views.py``: macro name and size, each pin's direction,
 use, layers, shapes, positions and order, and the Liberty pins and
@@ -1620,3 +1628,9 @@ Release 1.3 adds stepping B0. One ``make signoff`` from a clean checkout
 builds all five levels and must give SIGNOFF PASS for each, with every own
 check passing, and the final DEFs of A0, A1, revision 1 and revision 2 must
 be byte-equal to those of Release 1.2.1.
+
+Release 1.3.1 changes the bench alone. reg_port gains a frame in which a
+line-done waits behind another, run by all five levels, and B0's bench takes
+the cases and the read check above. It must give SIGNOFF PASS for all five
+levels with every own check passing, the range copies included, and the
+final DEFs of Release 1.3.
