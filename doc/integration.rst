@@ -625,7 +625,9 @@ switcher with  revision 1       1.1       ``build/msk16/handoff``             0x
 =============  ===============  ========  ==================================  ======
 
 ``make handoff`` writes every stepping's views, and ``make signoff`` compares
-B0's abstract and Liberty pins with revision 2's (``scripts/compare_views.py``).
+B0's abstract and Liberty pins with revision 2's (``scripts/compare_views.py``). Release 1.3.1
+changes only the bench, so every stepping's layout and views are those of
+Release 1.3.
 
 B0's figures (run b0-record, Run record "trough_msk16 stepping B0") differ
 from revision 2's where the chip sees them as follows:

@@ -70,3 +70,8 @@ release-1.3-b0,2026-12-23,e187378,signoff,4,82503,58.3,1.228,2.746,8.408,0.000,0
 b0-speed-7518,2026-12-23,586e3e7+,timing,4,,,1.228,2.745,8.401,0.000,0.077,,,,b0_166.rst
 b0-speed-6000,2026-12-23,586e3e7+,timing,4,,,-0.244,2.745,8.401,-8.399,0.077,,,,b0_166.rst
 b0-speed-6253,2026-12-23,586e3e7+,timing,4,,,0.001,2.745,8.401,0.000,0.077,,,,b0_166.rst
+release-1.3.1-A0,2026-12-23,7841ef0,signoff,3,63868,57.0,0.935,1.468,8.566,0.000,0.069,0,0,1106080,release_1_3_1.rst
+release-1.3.1-A1,2026-12-23,7841ef0,signoff,3,63868,57.0,0.935,1.468,8.579,0.000,0.069,0,0,1106080,release_1_3_1.rst
+release-1.3.1-msk16,2026-12-23,7841ef0,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_3_1.rst
+release-1.3.1-r2,2026-12-23,7841ef0,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_3_1.rst
+release-1.3.1-b0,2026-12-23,7841ef0,signoff,4,82503,58.3,1.228,2.746,8.408,0.000,0.077,0,0,1455416,release_1_3_1.rst
