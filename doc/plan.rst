@@ -292,8 +292,9 @@ banks. For every box b of 0 to BOXES - 1 it reads the box's 12 descriptor
 words, copies the attributes into the lane's attribute register for the box,
 and writes all 128 chord words of the box, with valid clear when the box is
 disabled. At the end it sets chords_valid, releases the banks and sends the
-run-done event. A run must end within 39,400 clk_core cycles of its start
-(20 lines of 1080p60), waiting included.
+run-done event. A run must end within 39,400 clk_core cycles of its start,
+waiting included. This run target is a count of clk_core cycles and is the
+same at every clk_core period (Line and frame budgets).
 
 A frame start while flatten_hold (as seen in clk_core) is set is ignored,
 even during a run, which then finishes. Otherwise a frame start during a run,
@@ -495,10 +496,12 @@ completes long before the renderer loads the spans. Four boxes of 64 reads
 each take 256 cycles of reading, and the pipeline, sort drain and span writes
 of each box add the rest.
 
-A run may take 20 lines, 39,400 core cycles, including up to 656 cycles of
-waiting for idle lanes. At 16 boxes (2,048 chords) that allows about 18
-cycles a chord, and at 20 boxes about 15, so the inverse slope needs more than
-one radix-2 divider.
+A run may take 39,400 core cycles, including up to 656 cycles of waiting for
+idle lanes, which at 7.518 ns is 20 lines of 1,970 cycles. The run target
+stays 39,400 clk_core cycles at every clk_core period. At 6.000 ns a line
+lasts 2,469 cycles, so a run may then take 16 lines (15.96). At 16 boxes
+(2,048 chords) that allows about 18 cycles a chord, and at 20 boxes about 15,
+so the inverse slope needs more than one radix-2 divider.
 
 The renderer loads 36 words a lane (four headers and 32 spans) in the
 horizontal blanking, 140 pixel clocks at 1080p60 (1,100 clocks less 960
@@ -690,6 +693,24 @@ not write can fill a sorter, and verification does so by injecting faults into
 a chord bank's SRAM model. Each fault word crosses only lines that its box's
 own chords cross, as a real chord word would, so that a lane that skips a box
 outside its lines reads every fault word that the bench expects.
+
+The read-to-overflow depth is the number of clk_core edges from the bank read
+of a chord word to the edge on which its crossing, meeting an empty crossing
+queue, sets the lane's overflow register. It is a property of each level's
+RTL. Verification times sorter_overflow from that edge, and each level's
+design description passes the depth below to the testbench as
+READ_TO_OVERFLOW. A0 has no overflow register and no overflow probes, so it
+has no depth.
+
+===================  =====  ==================================================
+level                depth  path from the bank read
+===================  =====  ==================================================
+trough_msk_a1        8      A0's lane with change 2's overflow register
+trough_msk16         9      the crossing position stage adds one edge
+trough_msk16_r2      9      as trough_msk16
+trough_msk16_b0      9      as trough_msk16
+trough_msk16_b0_166  9      B0's RTL
+===================  =====  ==================================================
 
 The metal-only change cannot add a buffer. Each lane's register drives the
 long wire from its lane band to the bridge cluster, at the clk_core side of

@@ -27,9 +27,12 @@ A1_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 a1: a1_views
 
-# patched copy of the sources
+# patched copy of the sources. Every level's bench takes its read-to-overflow depth from the
+# specification's table, so the table and its reader are inputs too.
+DEPTH_FILES := doc/plan.rst scripts/overflow_depth.py
+
 $(A1_DIR)/src.sha256: FORCE
-	$(call stamp,$(A1_SOURCES) $(A1_PATCHES) eco/a1_design.py,A1_PATCHES)
+	$(call stamp,$(A1_SOURCES) $(A1_PATCHES) eco/a1_design.py $(DEPTH_FILES),A1_PATCHES)
 
 $(A1_DIR)/design.json: $(A1_DIR)/src.sha256
 	rm -rf $(A1_SRC) && mkdir -p $(A1_SRC)
@@ -37,7 +40,8 @@ $(A1_DIR)/design.json: $(A1_DIR)/src.sha256
 	for patch in $(A1_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(A1_SRC) < $$patch || exit 1; \
 	done
-	python3 eco/a1_design.py $(A1_SRC)/design.json $(A1_SRC) > $@
+	python3 eco/a1_design.py $(A1_SRC)/design.json $(A1_SRC) trough_msk_a1 > $@.new
+	mv $@.new $@
 
 a1_src: $(A1_DIR)/design.json
 

@@ -21,7 +21,7 @@ $(MSK16_DIR)/design.json: $(MSK16_DIR)/src.sha256
 	  patch -p1 --no-backup-if-mismatch -d $(MSK16_SRC) < $$patch || exit 1; \
 	done
 	cd $(MSK16_SRC) && python3 model/make_cases.py > /dev/null
-	python3 msk16/derive.py $(MSK16_SRC)/design.json $(MSK16_SRC) > $@.new
+	python3 msk16/derive.py $(MSK16_SRC)/design.json $(MSK16_SRC) trough_msk16 > $@.new
 	mv $@.new $@
 
 msk16_src: $(MSK16_DIR)/design.json

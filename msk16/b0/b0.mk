@@ -23,7 +23,7 @@ $(B0_DIR)/design.json: $(B0_DIR)/src.sha256
 	  patch -p1 --no-backup-if-mismatch -d $(B0_SRC) < $$patch || exit 1; \
 	done
 	cd $(B0_SRC) && python3 model/make_cases.py > /dev/null
-	python3 msk16/r2/derive.py $(R2_DIR)/design.json $(R2_SRC) $(B0_SRC) > $@.new
+	python3 msk16/r2/derive.py $(R2_DIR)/design.json $(R2_SRC) $(B0_SRC) trough_msk16_b0 > $@.new
 	mv $@.new $@
 
 b0_src: $(B0_DIR)/design.json
@@ -55,8 +55,8 @@ handoff_b0: b0_compare_views
 # the bench on range tests that drop the last line of each box or keep one line past it, which
 # it must fail, and on an equivalent of each, which it must pass (exit 1). make signoff runs them
 # with B0's own checks, at the top level, since the scripts call make b0_src themselves.
-.PHONY: b0_range_checks
-b0_checks_b0: b0_range_checks
+.PHONY: b0_range_checks b0_depth_checks
+b0_checks_b0: b0_range_checks b0_depth_checks
 
 b0_range_checks: $(B0_DIR)/design.json
 	WORK=$(B0_DIR)/range_checks/short msk16/b0/short_range.sh
@@ -64,6 +64,15 @@ b0_range_checks: $(B0_DIR)/design.json
 	status=0; WORK=$(B0_DIR)/range_checks/short_equivalent msk16/b0/short_range.sh --equivalent || status=$$?; \
 	  test $$status -eq 1
 	status=0; WORK=$(B0_DIR)/range_checks/wide_equivalent msk16/b0/wide_range.sh --equivalent || status=$$?; \
+	  test $$status -eq 1
+
+# the depth table's reader on bad tables, then the overflow probes on copies whose bench takes a
+# read-to-overflow depth one clk_core edge short and one long, which they must fail, and on one at
+# B0's own depth, which they must pass (exit 1)
+b0_depth_checks: $(B0_DIR)/design.json
+	python3 scripts/overflow_depth.py --self-test
+	WORK=$(B0_DIR)/depth_checks/off msk16/b0/depth_copy.sh
+	status=0; WORK=$(B0_DIR)/depth_checks/true msk16/b0/depth_copy.sh --true-depth || status=$$?; \
 	  test $$status -eq 1
 
 # picture of B0's routed layout, coloured by unit as the derivative's

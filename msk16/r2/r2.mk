@@ -25,7 +25,7 @@ $(R2_DIR)/design.json: $(R2_DIR)/src.sha256
 	  patch -p1 --no-backup-if-mismatch -d $(R2_SRC) < $$patch || exit 1; \
 	done
 	cd $(R2_SRC) && python3 model/make_cases.py > /dev/null
-	python3 msk16/r2/derive.py $(MSK16_DIR)/design.json $(MSK16_SRC) $(R2_SRC) > $@.new
+	python3 msk16/r2/derive.py $(MSK16_DIR)/design.json $(MSK16_SRC) $(R2_SRC) trough_msk16_r2 > $@.new
 	mv $@.new $@
 
 r2_src: $(R2_DIR)/design.json
