@@ -218,51 +218,124 @@ frame start restarts the run in the last of them. With a clk_core period of
 T ns and W such cycles, the latency of a descriptor access in cycles is at
 most::
 
-    4 + floor(((8 + W) T + 1) / 20) + floor((3 T + 1) / 20)
+    4 + floor(((8 + W) T + A) / 20) + floor((3 T + A) / 20)    with A = 2.5 ns
 
 The bound covers an access whose reg_req is sampled on the second rising edge
 after the one that asserted the previous reg_ack, the earliest that the
 protocol allows, when the previous access was to the descriptor window too
-and its acknowledge is still falling in clk_core. The 1 ns in each term
-allows for a synchronizer that resolves one cycle late. The block is
-specified at clk_core 7.518 ns, but the register port works at any clk_core
-period, and a slower clk_core only lengthens the descriptor accesses. At
-7.518 ns the bound gives:
+and its acknowledge is still falling in clk_core. The first term counts the
+request's way to the flattener and the acknowledge's way back, and the second
+the previous acknowledge falling. Each term therefore crosses once in each
+direction, from u_reg_if.bridge_req to u_reg_bridge_core.u_req_sync.stage1
+and from u_reg_bridge_core.ack to u_reg_if.u_bridge_ack_sync.stage1. The
+allowance A covers both crossings of a term:
 
-==========================================  ==  ======
-descriptor access                           W   cycles
-==========================================  ==  ======
-no run active                               0   8
-run active                                  4   9
-run active and restarted by a frame start   8   11
-==========================================  ==  ======
+=====================================================  =====
+part of A                                              ns
+=====================================================  =====
+request crossing, from the clock pin of the launch     1.00
+flop to the data pin of the capture flop, setup
+included
+acknowledge crossing, measured the same way            1.00
+clk_ctl skew, bridge_req against                       0.25
+u_bridge_ack_sync.stage1
+clk_core skew, u_req_sync.stage1 against ack           0.25
+A                                                      2.50
+=====================================================  =====
+
+Only the skews within each clock count, because each term starts and ends in
+clk_ctl and turns around in clk_core, and the two clocks have no fixed phase.
+A crossing that takes longer than its part can be sampled one edge late and
+add a cycle beyond the bound.
+
+The bound holds for every clk_core period of 6.000 ns or longer. Every
+stepping up to B0 is specified at 7.518 ns, and the 166.7 MHz grade of B0 at
+6.000 ns. A slower clk_core only lengthens the descriptor accesses.
+Below 6.000 ns no latency is given. The bound gives:
+
+==========================================  ==  ========  ========
+descriptor access                           W   6.000 ns  7.518 ns
+==========================================  ==  ========  ========
+no run active                               0   7         8
+run active                                  4   8         9
+run active and restarted by a frame start   8   9         11
+==========================================  ==  ========  ========
 
 These latencies hold for an access that starts with rst_ctl_n released, and
 for a descriptor access also with rst_core_n released and clk_core running.
 
+At 7.518 ns the counts of this table stay the same for any A up to 9.78 ns,
+where the term of W = 4 reaches its next step (100 - 12 x 7.518). The
+released steppings bound the two crossings only by one clk_core and one
+clk_ctl period, and their sign-off timing at slow_1p08V_125C gives them well
+inside A. The skews are the differences of the clock arrivals at the two
+flops, launch less capture, and every figure is in ns.
+
+=============  =====================  =======  ===========  ========  ========  =====
+stepping       run                    request  acknowledge  clk_ctl   clk_core  sum
+                                                            skew      skew
+=============  =====================  =======  ===========  ========  ========  =====
+A0             release-1.3.1-A0       0.710    0.989        +0.005    +0.008    1.711
+A1             release-1.3.1-A1       0.770    0.991        +0.005    +0.008    1.774
+trough_msk16   release-1.3.1-msk16    0.877    0.810        0.000     -0.023    1.664
+revision 2     release-1.3.1-r2       0.876    0.810        0.000     -0.022    1.664
+B0             release-1.3.1-b0       0.808    0.831        -0.001    0.000     1.638
+=============  =====================  =======  ===========  ========  ========  =====
+
+First access after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 After rst_ctl_n rises, the first clk_ctl edge that samples reg_req is the
 third rising edge, the first after the domain has left reset. A reg_req held
 high through the reset starts its access on that edge. The acknowledge
-synchronizer of the bridge resets to 1, so a descriptor access that starts
-there is launched one cycle later than usual, which the allowance for a
-falling acknowledge in the bound covers at 7.518 ns. After rst_core_n rises,
-the request synchronizer on the core side of the bridge first samples a
-request that waited through the reset on the third clk_core edge. With
-clk_core running at 7.518 ns, the first access after each release is
-acknowledged within these cycles:
+synchronizer of the bridge resets to 1 and shows the core side's low
+acknowledge only from the fourth edge, so a descriptor access that starts on
+the third is launched one cycle later than usual. It takes at most
+5 + floor(((8 + W) T + A) / 20) cycles. No earlier acknowledge is falling,
+and the second term of the bound, which is at least 1 from T = (20 - A) / 3 =
+5.833 ns up, holds the extra cycle at every period of 6.000 ns or longer.
 
-==========  ================================  ==============================
+After rst_core_n rises, the core side of the bridge leaves reset on the second
+clk_core edge, its request synchronizer first samples a request that waited
+through the reset on the third, and the acknowledge rises on the tenth. Such
+an access is counted from the first clk_ctl edge after the pin rises, and the
+path from the rst_core_n pin to u_core_reset.stage1 takes the place of the
+request crossing in A, with the clk_core skew between u_core_reset.stage1 and
+ack. The constraints bound that path by one clk_core period only, so the
+allowance of this row is that bound, the acknowledge crossing and the skew
+rather than A. At 6.000 ns the count stays 6 for any allowance below 20 ns,
+which the grade's bounds (6.0 ns on the pin, 1.0 ns on the acknowledge,
+0.25 ns of skew) cover. At 7.518 ns it stays 6 for any allowance below
+4.82 ns, and the released steppings give the pin's path 0.586 ns (A0 and
+A1), 0.674 ns (trough_msk16 and revision 2) and 0.593 ns (B0) in the same
+runs as above, under 1.6 ns with their acknowledge crossings.
+
+The first access after each release is acknowledged within these cycles:
+
+==========  ================================  ===================================
 release     first access                      clk_ctl cycles
-==========  ================================  ==============================
+==========  ================================  ===================================
 rst_ctl_n   register at 0x200 or above        exactly 1
-rst_ctl_n   descriptor window                 8, 9 or 11, as in the table
-                                              above
-rst_core_n  descriptor window, reg_req first  8, 9 or 11, as in the table
-            sampled after the pin rises       above
-rst_core_n  descriptor window, waiting        6, counted from the first
-            through the reset                 clk_ctl edge after the pin
-                                              rises
-==========  ================================  ==============================
+rst_ctl_n   descriptor window                 the bound above
+rst_core_n  descriptor window, reg_req first  the bound above
+            sampled after the pin rises
+rst_core_n  descriptor window, waiting        3 + floor((10 T + A) / 20), counted
+            through the reset                 from the first clk_ctl edge after
+                                              the pin rises
+==========  ================================  ===================================
+
+At the two specified periods these come to:
+
+==========  ================================  ============  ============
+release     first access                      6.000 ns      7.518 ns
+==========  ================================  ============  ============
+rst_ctl_n   register at 0x200 or above        1             1
+rst_ctl_n   descriptor window (W = 0, 4, 8)   7, 8, 9       8, 9, 11
+rst_core_n  descriptor window, reg_req first  7, 8, 9       8, 9, 11
+            sampled after the pin rises
+rst_core_n  descriptor window, waiting        6             6
+            through the reset
+==========  ================================  ============  ============
 
 The rst_ctl_n bound for the descriptor window assumes that the pulse cut no
 descriptor access that clk_core is still performing. clk_core finishes such

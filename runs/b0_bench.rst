@@ -228,3 +228,165 @@ What is weak or was not run
   pulse without checking it.
 * The mutant figures of A0, A1, trough_msk16 and revision 2 with the new
   reg_port frame come from Release 1.3.1's release run.
+
+Bench at the grade's period
+===========================
+
+B0's bench with clk_core at 6.000 ns, on a copy of B0's design description
+with that period and a scratch configuration that names it, passed 11 of 12
+runs. reset_ctl failed in the first descriptor access after a release of
+rst_ctl_n::
+
+  ERROR first access after the release of rst_ctl_n, to 0x0e4, acknowledged after 7 clk_ctl cycles, expected at most 6 (test reset_ctl, operation 514 after video entry 81, time 1159325000)
+
+The acknowledge synchronizer of the bridge resets to 1, so an access that
+starts on the first clk_ctl edge out of reset is launched one cycle late. In
+the bench it takes 5 + floor(8 T / 20) cycles with no run, 7 at 6.000 ns. The
+bound held that cycle only in its second term, floor((3 T + 1) / 20), which
+is 0 below 6.333 ns. The 1 ns of each term was also less than the two
+crossings of the bridge take at the slow corner.
+
+Each term of the bound now takes an allowance A of 2.5 ns: 1.0 ns for each
+crossing of the bridge and 0.25 ns for each of the two clock skews between
+them (Trough-MSK interface, Access latency). The second term is then at least
+1 from 5.833 ns up, and the interface gives the bound for every clk_core
+period of 6.000 ns or longer and none below. At 7.518 ns every count stays as
+it was. A descriptor access that waited through rst_core_n is acknowledged by
+the core side on the tenth clk_core edge after the pin rises, so its count is
+now 3 + floor((10 T + A) / 20), which is 6 at both specified periods and 7
+from 7.75 ns.
+
+==================================  ==============================================
+file                                change
+==================================  ==============================================
+``tb/trough_msk_tb.sv``             descriptor_bound takes CROSSING_ALLOWANCE_NS
+                                    (2.5 ns), and a clk_core period below
+                                    SHORTEST_CORE_NS (6.0 ns) fails the run right
+                                    after the power-up reset
+``msk16/bench_findings.patch``      core_waited_bound in place of the constant
+                                    CORE_WAITED_LATENCY, and the line numbers of
+                                    the hunks after it
+``doc/interface.rst``               Access latency
+``scripts/period_bench.py``,        the period scan
+``msk16/b0/b0.mk``
+==================================  ==============================================
+
+``make b0_src`` applies every patch without a failed hunk and without fuzz.
+The seven new lines of the bench move 26 hunks of the later bench patches by
+3 to 11 lines, which patch reports as offsets.
+
+Period scan
+-----------
+
+``make b0_period_bench`` runs B0's twelve runs at each period of
+PERIOD_BENCH_PERIODS with ``signoff run ... --only design,bench`` on a
+configuration that ``scripts/period_config.py`` writes for it, and prints a
+table. It exits 1 when a run fails or a report cannot be read. Besides
+6.000 and 7.518 ns, the list takes 5 ps either side of every period between
+them where a floor term steps with A = 2.5 ns: (20 k - A) / (8 + W) gives
+6.09375 and 7.34375 ns for W = 8, 6.45833 ns for W = 4 and 7.1875 ns for
+W = 0. The term of 3 T steps at 5.833 and 12.5 ns, outside the range.
+
+The scan ran with the bench as committed and on a copy of B0's
+sources in the build folder with CROSSING_ALLOWANCE_NS set to 1.0, the
+former allowance::
+
+  make b0_period_bench
+  make b0_period_bench PERIOD_BENCH_DESIGN=build/scratch/old_allowance/design.json \
+      PERIOD_BENCH_DIR=build/scratch/old_allowance/period_bench
+
+The limits are those that the workload printed, with no run and during a
+run (W = 0 and 8).
+
+=========  ==========  ========  ==========  ===========================
+period ns  limits,     passed    limits,     passed
+           A = 2.5               A = 1.0
+=========  ==========  ========  ==========  ===========================
+6.000      7 / 9       12 of 12  6 / 8       11 of 12, reset_ctl fails
+6.08875    7 / 9       12 of 12  6 / 8       11 of 12, reset_ctl fails
+6.09875    7 / 10      12 of 12  6 / 8       11 of 12, reset_ctl fails
+6.45333    7 / 10      12 of 12  7 / 10      12 of 12
+6.46333    7 / 10      12 of 12  7 / 10      12 of 12
+7.1825     7 / 10      12 of 12  7 / 10      12 of 12
+7.1925     8 / 10      12 of 12  7 / 10      12 of 12
+7.33875    8 / 10      12 of 12  7 / 10      12 of 12
+7.34875    8 / 11      12 of 12  7 / 10      12 of 12
+7.518      8 / 11      12 of 12  8 / 11      12 of 12
+=========  ==========  ========  ==========  ===========================
+
+The first scan exited 0 and the second 1 (make's exit 2). Each reset_ctl
+failure of the second is the line quoted above. Each scan ran twice, before
+and after a change to how the script reads the reports, and gave the same
+table both times.
+On a design description that names a missing bench file, the scan printed
+``not read`` with ``the design check did not pass (error)`` and exited 1. At 6.000 ns the first
+descriptor accesses after rst_ctl_n reach the new bound exactly::
+
+  first accesses after a release: rst_ctl_n 7 to registers (at most 1) and 2 to descriptors (at most 7), ...
+
+The W = 0 bound with A = 1.0 is 7 from 7.1925 ns, where the bench's first
+access also takes 7, so the former bound fails only below 6.333 ns in the
+bench.
+
+At 5.800 ns every run fails at 202 ns, after the power-up reset and before
+the first access, and the scan exits 1::
+
+  ERROR clk_core period 5.800 ns is below 6.000 ns, where the interface gives no access latency bound (test workload, operation 0 after power-up, time 202000)
+
+A copy with the count of the waiting rst_core_n row lowered by one
+(2 + floor((10 T + A) / 20)) fails reset_core at 7.518 ns::
+
+  ERROR first access after the release of rst_core_n, to 0x0de, acknowledged after 6 clk_ctl cycles, expected at most 5 (test reset_core, operation 403 after video entry 22, time 371065000)
+
+Above 7.518 ns the scan passed at 7.745 and 7.755 ns, where the waiting
+row's limit is 6 and 7 and the bench's count is 6 in both. At 8.000 ns
+reset_core stops at the deadline of its schedule (``ERROR register steps ran
+past video entry 26``), which is a case timed for 7.518 ns and not a latency
+check.
+
+Every level at 7.518 ns
+-----------------------
+
+After ``make b0_src``, ``signoff run signoff/LEVEL.toml -j 4 --only
+lock,design,bench`` passed lock, design and bench for all five levels, each
+with 17 of 17 bench items:
+
+=============  ================  ================
+level          rtl_simulation_s  key_latency
+=============  ================  ================
+A0             18.3              5
+A1             21.5              5
+trough_msk16   29.2              6
+revision 2     30.0              6
+B0             33.6              6
+=============  ================  ================
+
+The runs simulate the same time at 6.000 ns with 25% more clk_core edges.
+In the last scan B0's twelve runs took 38.0 s at 6.000 ns and 35.3 s at
+7.518 ns, and over both scans 34.8 s to 45.8 s with other work on the
+machine, so the grade's bench stands nearer the limit of 40 s than B0's.
+
+B0's ``signoff run signoff/trough_msk16_b0.toml -j 4 --only
+lock,design,bench,coverage,mutants`` passed every check, with 99.64% of the
+lines (1,091 of 1,095) and 98.99% of the branches (488 of 493) covered and
+30 of 30 and 20 of 20 mutants caught.
+
+What was not checked
+--------------------
+
+* The bench has no delays, so it checks the counts with crossings that take
+  no time. A enters only through the bound's arithmetic. The 1.0 ns of each
+  crossing and the 0.25 ns skews are for the grade's constraints and its run
+  record, and neither was run here.
+* The bench holds every access during a run to W = 8, so the W = 4 row and
+  its step at 6.45833 ns meet no limit of their own.
+* The waiting rst_core_n row counts from the pin. Its allowance covers the
+  path from rst_core_n to u_core_reset.stage1, which the released
+  constraints bound by one clk_core period and which no 1.0 ns bound covers
+  yet. The bench's count reaches 7 only from 8.000 ns, where reset_core's
+  schedule stops it, so the step of the formula at 7.75 ns was seen only as
+  the limit.
+* The rst_ctl_n rows also count from the pin, and the path of rst_ctl_n to
+  its synchronizer is bounded by one clk_ctl period. No row takes that path
+  into account.
+* Only B0 ran at other periods. The other four levels ran at 7.518 ns only.

@@ -255,11 +255,14 @@ module trough_msk_tb;
   end
 
   // covers an access sampled two edges after a descriptor reg_ack, while the
-  // core side's ack may still be falling. each term takes 1 ns more for a
-  // synchronizer that resolves a cycle late.
+  // core side's ack may still be falling. each term allows for the request and
+  // the acknowledge crossing, 1.0 ns each, and two clock skews of 0.25 ns.
+  localparam real CROSSING_ALLOWANCE_NS = 2.5;
+  localparam real SHORTEST_CORE_NS = 6.0;
+
   function automatic int descriptor_bound(input real core_ns, input int waits);
-    return int'(4.0 + $floor(((8 + waits) * core_ns + 1.0) / CTL_PERIOD_NS)
-                + $floor((3.0 * core_ns + 1.0) / CTL_PERIOD_NS));
+    return int'(4.0 + $floor(((8 + waits) * core_ns + CROSSING_ALLOWANCE_NS) / CTL_PERIOD_NS)
+                + $floor((3.0 * core_ns + CROSSING_ALLOWANCE_NS) / CTL_PERIOD_NS));
   endfunction
 
   // a run can only follow a vid_frame that met a clear flatten_hold
@@ -708,6 +711,10 @@ module trough_msk_tb;
     rst_ctl_n = 1'b1;
     break_calm(DOMAIN_CORE);
     break_calm(DOMAIN_CTL);
+    if (2.0 * core_half_ns < SHORTEST_CORE_NS) begin
+      fail($sformatf("clk_core period %0.3f ns is below %0.3f ns, where the interface gives no access latency bound",
+                     2.0 * core_half_ns, SHORTEST_CORE_NS));
+    end
     idle_limit = descriptor_bound(2.0 * core_half_ns, 0);
     run_limit = descriptor_bound(2.0 * core_half_ns, 8);
     repeat (4) @(negedge clk_ctl);

@@ -75,6 +75,22 @@ b0_depth_checks: $(B0_DIR)/design.json
 	status=0; WORK=$(B0_DIR)/depth_checks/true msk16/b0/depth_copy.sh --true-depth || status=$$?; \
 	  test $$status -eq 1
 
+# B0's twelve runs at other clk_core periods (make b0_period_bench). Besides 6.000 and 7.518 ns,
+# the list takes 5 ps either side of each period between them where a floor term of the
+# descriptor bound steps (W = 8 at 6.09375 and 7.34375 ns, W = 4 at 6.45833 ns, W = 0 at
+# 7.1875 ns). The configurations name B0's committed constraints and views, which design and
+# bench do not read.
+.PHONY: b0_period_bench
+PERIOD_BENCH_PERIODS ?= 6.000 6.08875 6.09875 6.45333 6.46333 7.1825 7.1925 7.33875 7.34875 7.518
+PERIOD_BENCH_DESIGN  ?= $(B0_DIR)/design.json
+PERIOD_BENCH_DIR     ?= $(B0_DIR)/period_bench
+PERIOD_BENCH_CORES   ?= 4
+
+b0_period_bench: $(B0_DIR)/design.json
+	python3 scripts/period_bench.py --config signoff/trough_msk16_b0.toml --design $(PERIOD_BENCH_DESIGN) \
+	  --views $(B0_DIR)/trough_msk16 --constraints $(B0_SRC)/constraints --cores $(PERIOD_BENCH_CORES) \
+	  --out $(PERIOD_BENCH_DIR) $(PERIOD_BENCH_PERIODS)
+
 # picture of B0's routed layout, coloured by unit as the derivative's
 .PHONY: b0_picture
 b0_picture: doc/layout_b0.png
