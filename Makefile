@@ -46,15 +46,16 @@ route: $(ROUTE_DIR)/$(DESIGN).odb
 final: $(FINAL_DIR)/$(DESIGN).def $(FINAL_DIR)/report.txt
 gds: $(FINAL_DIR)/$(DESIGN).gds place cts grt final views check_final
 
-# make ci builds every level's sources first and then runs the five levels side by side, each in
-# its own build folder
-ci: a1_src b0_src
-	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0
+# make ci builds every level's sources first and then runs the levels and the 166.7 MHz grade side
+# by side, each in its own build folder
+ci: a1_src b0_src b0_166_src
+	$(MAKE) --no-print-directory --output-sync=recurse -j 5 ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0 \
+	  ci_part_b0_166
 	python3 scripts/power_units.py --self-test
 	python3 scripts/power_candidates.py --self-test
 	python3 scripts/power_field.py --self-test
 
-.PHONY: ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0
+.PHONY: ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0 ci_part_b0_166
 ci_part_a0: gpl check_test
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
@@ -75,6 +76,9 @@ ci_part_r2:
 
 ci_part_b0:
 	$(MAKE) --no-print-directory b0_ci_b0
+
+ci_part_b0_166:
+	$(MAKE) --no-print-directory b0_166_ci_b0_166
 
 # own checks beside the sign-off command
 # The top's name and source follow DESIGN and RTL_FILES. Only the derivative sets CHECK_DESIGN_JSON
@@ -104,14 +108,16 @@ checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
 	WORK=$(CHECKS_DIR)/targets_self $(TOP_ENV) scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
 	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
-# The whole sign-off of A0, of A1, of trough_msk16, of its revision 2 and of its stepping B0, one
-# at a time, from a clean checkout, then the own checks of all five. SIGNOFF_FLAGS takes
-# --release, or --record in a run of its own, and MSK16_SIGNOFF_FLAGS, R2_SIGNOFF_FLAGS and
-# B0_SIGNOFF_FLAGS, which follow it, let a level's first run write its record alone.
+# The whole sign-off of A0, of A1, of trough_msk16, of its revision 2, of its stepping B0 and of
+# B0's 166.7 MHz grade, one at a time, from a clean checkout, then the own checks of all six.
+# SIGNOFF_FLAGS takes --release, or --record in a run of its own, and MSK16_SIGNOFF_FLAGS,
+# R2_SIGNOFF_FLAGS, B0_SIGNOFF_FLAGS and B0_166_SIGNOFF_FLAGS, which follow it, let a level's
+# first run write its record alone. The grade is not released, so it never takes --release.
 SIGNOFF_FLAGS ?=
 MSK16_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 R2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 B0_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+B0_166_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 
 signoff: gds a1_views
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
@@ -119,10 +125,12 @@ signoff: gds a1_views
 	$(MAKE) --no-print-directory msk16_signoff_derivative SIGNOFF_FLAGS="$(MSK16_SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory r2_signoff SIGNOFF_FLAGS="$(R2_SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory b0_signoff_b0 SIGNOFF_FLAGS="$(B0_SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory b0_166_signoff_b0_166 SIGNOFF_FLAGS="$(filter-out --release,$(B0_166_SIGNOFF_FLAGS))"
 	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test checks_a1
 	$(MAKE) --no-print-directory msk16_checks_derivative
 	$(MAKE) --no-print-directory r2_checks r2_check_x
 	$(MAKE) --no-print-directory b0_checks_b0 b0_compare_views
+	$(MAKE) --no-print-directory b0_166_checks_b0_166
 
 # content stamps
 # a stamp is rewritten only when the hash of its stage's inputs and settings changes, so a
@@ -364,3 +372,4 @@ include eco/a1.mk
 include msk16/msk16.mk
 include msk16/r2/r2.mk
 include msk16/b0/b0.mk
+include msk16/b0_166/grade.mk

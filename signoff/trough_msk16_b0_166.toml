@@ -1,0 +1,202 @@
+include = "signoff/trough_msk16_b0_166.limits.toml"
+name = "trough_msk16_b0_166"
+design = "build/msk16_b0_166/design.json"
+
+[vars]
+build = "build/msk16_b0_166/trough_msk16"
+source = "build/msk16_b0_166/src"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# The grade keeps B0's outline, and its goals, the power goal among them, stand in the included
+# limits. No power key is set here, so the power figure comes from B0's workload and window at
+# the grade's clk_core period.
+
+[[mode]]
+name = "func"
+sdc = ["$source/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$source/constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# the chord banks take the bench's model, which can overwrite chord words for the overflow runs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "$source/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the chains after the first placement"
+
+[timing]
+max_fanout = 8
+
+# scan ports, against the clock of their chain
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+# functional ports keep their budgets while the tester shifts
+[[timing.port]]
+name = ["vid_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["key_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-flop reset synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-flop reset synchronizer u_pix_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the two-flop reset synchronizer u_ctl_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_pix_n", "rst_ctl_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers so that the tester drives each domain's reset directly"
+
+# register bridge
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.bridge_req"]
+to = ["u_reg_bridge_core.u_req_sync.stage1"]
+reason = "four-phase request into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_if.bridge_write", "u_reg_if.bridge_addr", "u_reg_if.bridge_wdata"]
+to = ["u_reg_bridge_core.access_write", "u_reg_bridge_core.access_addr", "u_reg_bridge_core.access_wdata"]
+reason = "held under the request and taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge_core.ack"]
+to = ["u_reg_if.u_bridge_ack_sync.stage1"]
+reason = "four-phase acknowledge into clk_ctl"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge_core.rdata"]
+to = ["u_reg_if.reg_rdata"]
+reason = "held under the acknowledge and taken once the synchronized acknowledge is seen"
+
+# status levels
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.flatten_hold"]
+to = ["u_flattener.u_hold_sync.stage1"]
+reason = "control level into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flattener.u_run.flattening", "u_flattener.u_run.hold_taken", "u_flattener.u_run.chords_valid"]
+to = ["u_reg_if.u_level_sync.stage1"]
+reason = "status levels into clk_ctl, each read as a bit of its own"
+
+# status events
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_run_done_src.req", "u_overrun_src.req", "u_late_line_src.req", "u_line_ctl_core.u_cycles_src.req"]
+to = ["u_reg_if.u_run_done_dst.u_req_sync.stage1", "u_reg_if.u_overrun_dst.u_req_sync.stage1", "u_reg_if.u_late_line_dst.u_req_sync.stage1", "u_reg_if.u_cycles_dst.u_req_sync.stage1"]
+reason = "four-phase event and report requests into clk_ctl"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.u_run_done_dst.ack", "u_reg_if.u_overrun_dst.ack", "u_reg_if.u_late_line_dst.ack", "u_reg_if.u_cycles_dst.ack"]
+to = ["u_run_done_src.u_ack_sync.stage1", "u_overrun_src.u_ack_sync.stage1", "u_late_line_src.u_ack_sync.stage1", "u_line_ctl_core.u_cycles_src.u_ack_sync.stage1"]
+reason = "their four-phase acknowledges back to the source"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_ctl_core.u_cycles_src.req_data"]
+to = ["u_reg_if.u_cycles_dst.data"]
+reason = "line cycle count held under the request and taken once the synchronized request is seen"
+
+# line control
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_ctl_pix.u_line_src.req", "u_line_ctl_pix.u_frame_src.req", "u_line_ctl_core.u_done_src.req"]
+to = ["u_line_ctl_core.u_line_dst.u_req_sync.stage1", "u_line_ctl_core.u_frame_dst.u_req_sync.stage1", "u_line_ctl_pix.u_done_dst.u_req_sync.stage1"]
+reason = "four-phase line request, frame start and line-done requests"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_ctl_core.u_line_dst.ack", "u_line_ctl_core.u_frame_dst.ack", "u_line_ctl_pix.u_done_dst.ack"]
+to = ["u_line_ctl_pix.u_line_src.u_ack_sync.stage1", "u_line_ctl_pix.u_frame_src.u_ack_sync.stage1", "u_line_ctl_core.u_done_src.u_ack_sync.stage1"]
+reason = "their four-phase acknowledges back to the source"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_ctl_pix.u_line_src.req_data", "u_line_ctl_core.u_done_src.req_data"]
+to = ["u_line_ctl_core.u_line_dst.data", "u_line_ctl_pix.u_done_dst.data"]
+reason = "line numbers held under the request and taken once the synchronized request is seen"
+
+# sorter overflow
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sorter_overflow_src.req"]
+to = ["u_reg_if.u_sorter_overflow_dst.u_req_sync.stage1"]
+reason = "four-phase sorter-overflow event request into clk_ctl, as the other status events"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.u_sorter_overflow_dst.ack"]
+to = ["u_sorter_overflow_src.u_ack_sync.stage1"]
+reason = "its four-phase acknowledge back into clk_core"
+
+# options
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.upper_boxes", "u_reg_if.keep_off_raster"]
+to = ["u_options_sync.stage1"]
+reason = "upper_boxes and keep_off_raster, static levels, each into a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset.stage2"]
+to = ["u_reg_if.upper_boxes", "u_reg_if.keep_off_raster"]
+modes = ["func"]
+reason = "the option registers leave reset when the first of the two synchronized resets ends; when the core's ends first, reg_if is still in reset and blocks every access, so their data equals their output (0) and the release changes nothing"
