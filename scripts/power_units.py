@@ -415,14 +415,20 @@ def assign(rows, netlist):
     for name in rows:
         if name.startswith("clkbuf_") and name not in tree:
             raise InputError(f"{name} is named as a clock buffer but is not on a clock network")
-    pending = [name for name in rows if name not in units]
-    for name in pending:
-        if not UNNAMED_LOGIC.match(name):
-            continue
-        unit, rule = decide(netlist, units, name)
-        if unit:
-            units[name] = unit
-            rules[rule] += 1
+    # a cell whose neighbours are decided later in a pass waits for the next pass
+    pending = [name for name in rows if name not in units and UNNAMED_LOGIC.match(name)]
+    while pending:
+        waiting = []
+        for name in pending:
+            unit, rule = decide(netlist, units, name)
+            if unit:
+                units[name] = unit
+                rules[rule] += 1
+            else:
+                waiting.append(name)
+        if len(waiting) == len(pending):
+            break
+        pending = waiting
     clocks = (tree, gates, sinks, odd)
     return units, rules, clocks
 
