@@ -353,6 +353,11 @@ if { [info exists ::env(SIGNOFF_FACTS)] && $::env(SIGNOFF_FACTS) != "" } {
   }
 }
 
+# further measurements of a run record, in the same session
+if { [info exists ::env(STUDY_EXTRA)] && $::env(STUDY_EXTRA) != "" } {
+  source $::env(STUDY_EXTRA)
+}
+
 file delete $report_dir/path.rpt
 puts $summary "== end"
 close $summary

@@ -39,6 +39,8 @@ endif
 
 ifeq ($(LEVEL),trough_msk16_b0_166)
 
+include msk16/b0_166/record.mk
+
 .PHONY: ci_b0_166 signoff_b0_166 checks_b0_166
 
 # the grade's share of make ci, as B0's: its bench with coverage and mutants, its flow through
