@@ -1344,3 +1344,104 @@ was lifted for these rows, and no RTL, constraint or layout changed for them.
      - Run record "B0 bench: survivors, read lines and run times" for the
        time of each run before and after, and Run record "Release 1.3.1"
        for the run times of all five levels in the release run.
+
+Review of the speed grade plan
+==============================
+
+Before the plan's section on the 166.7 MHz grade was settled, B0's bench ran
+on B0's RTL with clk_core at 6.000 ns (G6), and the section, the grade's
+limits, the 6.000 ns record, the interface and B0's sources, bench and flow
+were read without running anything (S1 to S5). The bench, the interface and
+the plan were corrected before the bench lock. No RTL, and no constraint or
+layout of a released level, changed for these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 32 30
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G6
+     - reset_ctl fails its first descriptor access after the release of
+       rst_ctl_n at 5.8, 6.000 and 6.253 ns (7 clk_ctl cycles against 6)
+       and passes at 6.5, 7.0 and 7.518 ns. The bridge's acknowledge
+       synchronizer resets to 1 and delays that access by a cycle, which
+       the term floor((3T + 1) / 20) covers only from 6.333 ns.
+     - serious
+     - The interface gives the descriptor bound for every clk_core period
+       of 6.000 ns or longer with an allowance of 2.5 ns in each term, so
+       that the second term is at least 1 from 5.833 ns, and none below
+       6.000 ns, which the bench then fails at once. The waiting rst_core_n
+       row becomes 3 + floor((10T + A) / 20). No design change.
+     - Run record "B0 bench: survivors, read lines and run times", section
+       Bench at the grade's period: B0's twelve runs pass at 6.000 and
+       7.518 ns and 5 ps either side of each floor step between them, and
+       the former allowance fails reset_ctl at 6.000, 6.08875 and 6.09875 ns.
+       Run record "Release 1.3.2" for all five levels on the changed bench.
+   * - S1
+     - The planned crossing-unit stage between the partial products and the
+       position add already exists (sum_product), and the worst paths of
+       the 6.000 ns record lie inside existing stages. The bench counts its
+       overflow probes from the 9th clk_core edge after a bank read, which a
+       new stage would move after the lock.
+     - serious
+     - The plan names RTL changes per failing stage from the grade's own
+       paths. The read-to-overflow depth is a property that the
+       specification states per level (Trough-MSK block plan, Change 2:
+       sorter-overflow flag) and that each level's design description passes
+       to the bench, and the probes now read the edge on which the bit shows
+       and the edge before, so that a depth one edge off fails.
+     - Run record "B0 bench: survivors, read lines and run times", section
+       Read-to-overflow depth: depths 8 and 10 fail status_events on B0, 9
+       passes (``make b0_depth_checks``, in make signoff). The closure's
+       stages are for its own runs; in the grade's first pass no crossing
+       unit path fails (Run record "B0 speed grade at 166.7 MHz: first full
+       pass").
+   * - S2
+     - The reserve for a late gate was scaled to 0.8 ns and put on the sorter
+       loop alone, while both late changes so far lengthened the insert path
+       from the queue head, which keeps +0.179 ns at 6.000 ns on B0's layout.
+     - serious
+     - Every path through the insert enable, from the entries and from the
+       queue head, keeps B0's absolute 1.0 ns at the slow corner. The record
+       measures both per lane (``make b0_166_record``).
+     - Run record "B0 speed grade at 166.7 MHz: first full pass": the loop
+       keeps +1.205 ns, and the head path +0.646 ns with 297 of 1,152 entry
+       inputs under 1.0 ns, which the closure must fix.
+   * - S3
+     - The 1 ns allowance of the descriptor bound must cover two
+       clock-to-output delays, two setup times and two wires, at least
+       1.36 ns before any wire, so back-to-back descriptor reads can take a
+       cycle more than the bound near a step, which a bench without delays
+       cannot show.
+     - serious
+     - The allowance is derived in the interface (Trough-MSK interface,
+       Access latency): 1.0 ns for each of the two crossings and 0.25 ns for
+       each of the two clock skews. The grade's constraints bound the
+       bridge's request and acknowledge crossings at 1.0 ns. The released
+       levels keep their constraints, and their sign-off timing gives the two
+       crossings 1.64 to 1.77 ns together, inside the 9.78 ns that leaves
+       every count at 7.518 ns unchanged.
+     - Run record "B0 speed grade at 166.7 MHz: first full pass": request
+       0.730 ns and acknowledge 0.721 ns against 1.0, skews -0.002 ns
+       (clk_ctl) and +0.000 ns (clk_core) against 0.25.
+   * - S4
+     - The bench bounds a run at 39,400 clk_core cycles, 20 lines at
+       7.518 ns but 16 at 6.000 ns, so the claim that nothing else in the
+       bench depends on the period was too broad.
+     - minor
+     - The specification keeps 39,400 clk_core cycles as the design's run
+       target at every period and gives the line counts at both periods.
+     - The grade's runs at 6.000 ns: its longest run takes 20,669 clk_core
+       cycles (bench_run_cycles of the first full pass).
+   * - S5
+     - The plan quoted 0.46 mW for the free-running clk_core tree at
+       6.000 ns, which is only its growth. It draws 2.30 mW there.
+     - minor
+     - The plan quotes 2.30 mW.
+     - Run record "B0 speed grade at 166.7 MHz: first full pass": the
+       free-running part of the grade's rebuilt clk_core tree draws 1.98 mW
+       at the workload, and the whole tree 3.29 mW.

@@ -371,6 +371,49 @@ lock,design,bench,coverage,mutants`` passed every check, with 99.64% of the
 lines (1,091 of 1,095) and 98.99% of the branches (488 of 493) covered and
 30 of 30 and 20 of 20 mutants caught.
 
+Read-to-overflow depth
+----------------------
+
+The overflow probes count from the clk_core edge on which a lost crossing
+sets the lane's overflow register, READ_TO_OVERFLOW edges after the bank
+read. The depth is now a property of each level, stated once in the
+specification (Trough-MSK block plan, Change 2: sorter-overflow flag: 8 for
+A1, 9 from trough_msk16 on, the grade included) and passed to the bench by
+each level's design description as a define, read from that table by
+``scripts/overflow_depth.py``. The bench gives it no default, and a copy
+without it fails to build (``Define or directive not defined:
+'`READ_TO_OVERFLOW'``). The reader's self-test refuses 10 bad tables.
+
+``msk16/b0/depth_copy.sh`` first ran on the probes as they stood, with the
+depth at 8 and at 10 on a copy of B0, and the bench passed both, because a
+read aimed at the interface's bound of 6 clk_ctl edges leaves a cycle either
+way. The probes now take turns. An odd-numbered probe reads the bit on the
+edge on which it first shows in the design, the 5th clk_ctl edge after the
+lane's request, which is the bound itself when a clk_ctl edge falls between
+the overflow and the request. An even-numbered probe reads it clear on the
+edge before and set two edges later. A case fails unless it holds an odd
+probe at the late phase and an even probe with a clk_ctl edge in the cycle
+after the request. ``make b0_depth_checks``, part of make signoff, then
+gave on status_events, the run that holds the probes::
+
+  depth 8:  ERROR status read acknowledged 5 clk_ctl cycles after a sorter overflow returned sorter_overflow 0, expected 1 (test status_events, operation 437 after video entry 79, time 1136365000)
+  depth 10: ERROR status read acknowledged 5 clk_ctl cycles after a sorter overflow returned sorter_overflow 1, expected 0 (test status_events, operation 433 after video entry 78, time 1122805000)
+
+and the copy at B0's own depth of 9 passed, so its script exits 1 as
+required. At 6.000 ns status_events also passes at 9 and fails at 8 and 10.
+All five levels passed lock, design and bench at 7.518 ns with the change
+(A0 17.6 s, A1 23.3 s, trough_msk16 27.0 s, revision 2 33.0 s and B0 34.0 s
+of rtl_simulation_s), and B0 kept 99.64% and 98.99% coverage and 30 of 30
+and 20 of 20 mutants.
+
+The odd-numbered probes check the edge on which the design shows the bit,
+which at the early clk_ctl phase is one edge earlier than the interface's
+bound, and the even-numbered ones check that it is still clear one edge
+before. Both are tighter than the interface, so a change that moved the
+status event by a clk_ctl edge while still meeting the bound would fail
+them. Only B0 ran the off-by-one copies, and each run holds 1 to 3 probes of
+each kind (1 and 2 at 6.000 ns).
+
 What was not checked
 --------------------
 
@@ -381,11 +424,12 @@ What was not checked
 * The bench holds every access during a run to W = 8, so the W = 4 row and
   its step at 6.45833 ns meet no limit of their own.
 * The waiting rst_core_n row counts from the pin. Its allowance covers the
-  path from rst_core_n to u_core_reset.stage1, which the released
-  constraints bound by one clk_core period and which no 1.0 ns bound covers
-  yet. The bench's count reaches 7 only from 8.000 ns, where reset_core's
-  schedule stops it, so the step of the formula at 7.75 ns was seen only as
-  the limit.
+  path from rst_core_n to u_core_reset.stage1, which the constraints bound
+  by one clk_core period only. At 6.000 ns the count stays 6 for any
+  allowance below 20 ns, but at 7.518 ns only below 4.82 ns, which rests on
+  the released layouts' timing of that path. The bench's count reaches 7
+  only from 8.000 ns, where reset_core's schedule stops it, so the step of
+  the formula at 7.75 ns was seen only as the limit.
 * The rst_ctl_n rows also count from the pin, and the path of rst_ctl_n to
   its synchronizer is bounded by one clk_ctl period. No row takes that path
   into account.
