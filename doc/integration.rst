@@ -650,6 +650,25 @@ spare cells                              those of the        all 702 unused,
                                                              recipe
 =======================================  ==================  ==================
 
+Speed grade at 166.7 MHz
+------------------------
+
+The speed grade (Trough-MSK block plan, trough_msk16 speed grade at
+166.7 MHz) is B0 laid out for a clk_core of 6.000 ns with 0.180 ns of setup
+uncertainty. It keeps B0's RTL, outline, pins, ports, port budgets and
+programming model, so a chip that runs clk_core at 166.7 MHz can take it in
+place of B0, with B0's clk_pix and clk_ctl. It is started, not signed off:
+its first layout meets setup and hold at 6.000 ns, but one clk_pix port
+register (a scan chain end) is clocked 0.888 ns after the others against
+0.5 ns, and it has no hand-off views yet (Run record "B0 speed grade at
+166.7 MHz: first full pass"). A chip must not take the grade's views before
+its release.
+
+At 6.000 ns a descriptor access takes at most 7, 8 and 9 clk_ctl cycles with
+no run, with a run and with a run restarted by a frame start (Trough-MSK
+interface, Access latency), one to two cycles fewer than at 7.518 ns. Every
+other latency at the register port is B0's.
+
 Open points
 ===========
 

@@ -1655,3 +1655,124 @@ line-done waits behind another, run by all five levels, and B0's bench takes
 the cases and the read check above. It must give SIGNOFF PASS for all five
 levels with every own check passing, the range copies included, and the
 final DEFs of Release 1.3.
+
+trough_msk16 speed grade at 166.7 MHz
+=====================================
+
+The speed grade is stepping B0 laid out for a clk_core of 6.000 ns
+(166.7 MHz). It keeps B0's RTL, function, outline, pins, pin order and
+shapes, ports, port budgets and programming model, so the chip can take it
+in place of B0 with a faster clk_core. clk_core has 0.180 ns of setup
+uncertainty (3%). Every other clock, budget and goal is B0's, the power goal
+of 14.0 mW at the workload included, now measured with clk_core at
+6.000 ns. A0, A1, revision 1, revision 2 and B0 stay released and rebuild
+byte-equal.
+
+Sources and name
+----------------
+
+The level is ``trough_msk16_b0_166`` (``signoff/trough_msk16_b0_166.toml``),
+which includes the grade's locked limits and sets no power key. Its sources
+are B0's patched sources with the grade's constraints patch
+(``msk16/b0_166/constraints.patch``), which make applies to a copy in
+``build/msk16_b0_166``. The design description is B0's with clk_core's
+period taken from the copy's ``clocks.sdc``, so the bench runs the grade at
+6.000 ns.
+
+Constraints
+-----------
+
+The grade's constraints differ from B0's in these lines alone:
+
+==========================================  ==============  ==============
+constraint                                  B0              grade
+==========================================  ==============  ==============
+clk_core period                             7.518 ns        6.000 ns, set
+                                                            once as
+                                                            core_period
+clk_core setup uncertainty                  0.226 ns        0.180 ns
+crossing bounds of one clk_core period,     7.518 ns        core_period
+scan_en and scan_mode
+register bridge request and acknowledge     7.518 and       1.0 ns each
+crossings                                   20.0 ns
+budgets of the clk_core scan ports, a       1.504 ns        1.200 ns
+fifth of the period
+==========================================  ==============  ==============
+
+core_period is set ahead of the shift mode's clocks, so that the crossing
+bounds keep the functional period in shift mode, as B0's do. The bridge's
+two crossings carry the descriptor latency's allowance (Trough-MSK
+interface, Access latency): each is bounded at 1.0 ns from the launch clock
+pin to the capture data pin with setup, and each clock keeps 0.25 ns of
+skew between the flops of the two crossings, which the run record measures.
+
+Floorplan and flow
+------------------
+
+The floorplan, pins, power grid, spare recipe and flow settings are B0's,
+found by the same settings and queries (``msk16/b0_166/config.mk`` includes
+B0's). Synthesis, repair, the clock tree and routing read the grade's
+constraints, so they all work to 6.000 ns. The first full pass changes
+nothing else.
+
+Run target and crossing depth
+-----------------------------
+
+The flattener's run target is 39,400 clk_core cycles at every period (16
+lines at 6.000 ns, Line and frame budgets). The grade's read-to-overflow
+depth is B0's (Change 2: sorter-overflow flag), and a stage added to a
+crossing unit must raise it in that table.
+
+First full pass
+---------------
+
+The first pass laid out B0's RTL at 6.000 ns with no other change. Its
+figures come from Run record "B0 speed grade at 166.7 MHz: first full pass",
+which compares each class with the estimate of Run record "B0 speed grade at
+166.7 MHz".
+
+=========================================  ================  ================
+figure                                     B0 (7.518 ns)     grade (6.000 ns)
+=========================================  ================  ================
+setup at the slow corner (clk_core)        +1.228 ns         +0.247 ns
+hold at the fast corner (clk_core)         +0.077 ns         +0.072 ns
+sorter loop, worst lane                    +2.197 ns (flow)  +1.205 ns
+sorter insert from the queue head          not measured      +0.646 ns, 297
+                                                             of 1,152 inputs
+                                                             under 1.0 ns
+chord bank lead over its captures          0.22 ns           0.41 to 0.44 ns
+clk_pix port skew, slow corner             0.040 ns          0.888 ns
+power, workload                            11.35 mW          11.84 mW
+synthesized cells                          69,761            70,065
+placed instances                           82,503            82,766
+utilization, spares counted                58.3%             58.2%
+line cycles, key latency                   307, 6            307, 6
+=========================================  ================  ================
+
+Every timing class meets setup and hold at sign-off, so synthesis and repair
+at 6.000 ns closed all four classes that failed on B0's layout, without an
+RTL change. Two targets are still open, and the closure fixes each at its
+cause:
+
+* The insert path from the queue head keeps less than B0's 1.0 ns reserve
+  for a late gate. The worst one (lane 3, head_x[1] to entry_x[212]) spends
+  2.31 ns in a chain of 16 comparison cells before the enable is spread to
+  the entries. The queue knows head_x when it loads the head, so the
+  in-raster test can be registered with it, which would take that chain off
+  the path (2.3 ns on this path, an estimate from its stages). The head
+  paths that carry head_x itself into the entries' comparisons keep their
+  slack and must be timed again after the change.
+* The clk_pix chain of scan_out[6] ends on a span buffer read register
+  whose gated branch puts its clock 0.89 ns after the port registers' mean.
+  The chain must end on a register of the common branch. This is the one
+  row of the grade on the pending list.
+
+Release
+-------
+
+The grade is started, not signed off. make signoff runs it after the five
+released levels, never with the release bars, and its sign-off stays SIGNOFF
+OPEN with its pending row until the closure. Its bench will be locked as it
+stands after Release 1.3.2 (tb/, model/, tests/cases/ and the bench patches
+of eco/, msk16/, msk16/r2/ and msk16/b0/), and a change that the bench cannot
+pass afterwards is a listed miss.
