@@ -77,3 +77,19 @@ trough_msk16_b0,setup_slack_ns,1.22782
 trough_msk16_b0,synth_cells,69761
 trough_msk16_b0,timed_endpoints,62447
 trough_msk16_b0,wire_length_um,4.32804e+06
+trough_msk16_b0_166,bench_key_latency,6
+trough_msk16_b0_166,bench_line_cycles,307
+trough_msk16_b0_166,bench_run_cycles,20669
+trough_msk16_b0_166,cell_area_um2,1.45296e+06
+trough_msk16_b0_166,core_area_um2,4.55955e+06
+trough_msk16_b0_166,die_area_um2,4.65453e+06
+trough_msk16_b0_166,excepted_endpoints,10158
+trough_msk16_b0_166,exceptions,52
+trough_msk16_b0_166,hold_slack_ns,0.071506
+trough_msk16_b0_166,max_delays_ns,40.468
+trough_msk16_b0_166,period_ns,6
+trough_msk16_b0_166,power_mw,11.8424
+trough_msk16_b0_166,setup_slack_ns,0.246636
+trough_msk16_b0_166,synth_cells,70065
+trough_msk16_b0_166,timed_endpoints,62447
+trough_msk16_b0_166,wire_length_um,4.4745e+06

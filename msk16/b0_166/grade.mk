@@ -35,6 +35,16 @@ b0_166_%: $(B0_166_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory FLOW_CONFIG=msk16/b0_166/config.mk DESIGN=trough_msk16 BUILD=$(B0_166_DIR) \
 	  LEVEL=trough_msk16_b0_166 RTL_FILES="$$($(MSK16_FILES) $(B0_166_DIR)/design.json)" SDC_FILE=$(B0_166_SDC) $*
 
+# picture of the grade's routed layout, coloured by unit as B0's
+.PHONY: b0_166_picture
+b0_166_picture: doc/layout_b0_166.png
+
+doc/layout_b0_166.png: $(B0_166_DIR)/final/trough_msk16.def flow/floorplan_image.py
+	DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(LEF_FILES)" \
+	$(KLAYOUT_EXE) -zz -r flow/floorplan_image.py > $(B0_166_DIR)/final/floorplan_image.log 2>&1
+	ls -l $@
+	test $$(stat -c %s $@) -lt 307200
+
 endif
 
 ifeq ($(LEVEL),trough_msk16_b0_166)
