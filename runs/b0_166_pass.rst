@@ -247,6 +247,10 @@ What is open and what was not checked
   second pass B0's Release 1.3.1 table comes out byte-equal.
 * The insert enable is measured at the entry registers' data inputs, not on
   the enable net itself.
+* ``make b0_166_record_self_test`` on this build passed 15 of 15 damaged
+  copies and skipped 3, which damage the rows of a failing class, since no
+  class fails here. All 18 stopped the summary on B0's Release 1.3.1 layout
+  timed at 6.000 ns, where four classes fail.
 * The bench's cases are B0's, whose generator places its events for a
   clk_core of 7.518 ns. They pass at 6.000 ns, but no case was written for
   the grade's period.

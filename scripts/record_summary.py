@@ -592,6 +592,12 @@ def self_test(options):
             return os.path.join(copies["timing"], os.path.relpath(path, timing))
         raise AssertionError(path)
 
+    # three cases damage the rows of failing classes, which inputs with no failing class lack
+    with open(os.path.join(timing, "setup", "record_paths.tsv")) as file:
+        any_failing = len(file.read().splitlines()) > 1
+    needs_failing = {"a worst-path row cut", "a failing class without its paths",
+                     "endpoint table short of a failing endpoint"}
+    skipped = 0
     failed = 0
     done = subprocess.run(command(copies), capture_output=True, text=True)
     passed = done.returncode == 0
@@ -599,6 +605,10 @@ def self_test(options):
     print(f"{'ok  ' if passed else 'FAIL'} the inputs as they are: exit {done.returncode}"
           f"{'' if passed else ', ' + (done.stderr.strip() or done.stdout.strip())}")
     for title, path, change, message in cases:
+        if title in needs_failing and not any_failing:
+            skipped += 1
+            print(f"skip {title}: no class fails in these inputs, so there is no such row to damage")
+            continue
         target = mapped(path)
         with open(target) as file:
             original = file.read()
@@ -611,8 +621,9 @@ def self_test(options):
         passed = done.returncode == 1 and message in output
         failed += not passed
         print(f"{'ok  ' if passed else 'FAIL'} {title}: exit {done.returncode}, {output.splitlines()[-1] if output else '(no output)'}")
-    total = len(cases) + 1
-    print(f"self-test: {'PASS' if not failed else 'FAIL'}, {total - failed} of {total} cases as expected")
+    total = len(cases) + 1 - skipped
+    print(f"self-test: {'PASS' if not failed else 'FAIL'}, {total - failed} of {total} cases as expected"
+          f"{f', {skipped} skipped' if skipped else ''}")
     return 1 if failed else 0
 
 
