@@ -7,6 +7,7 @@ include $(FLOW_CONFIG)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
 DESIGN    := trough_msk
+LEVEL_JSON ?= design.json
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 SYNTH_DIR := $(BUILD)/synth
@@ -16,6 +17,8 @@ PLACE_DIR := $(BUILD)/place
 CTS_DIR   := $(BUILD)/cts
 GRT_DIR   := $(BUILD)/grt
 ROUTE_DIR := $(BUILD)/route
+BASE_DIR  := $(BUILD)/base
+MEND_DIR  := $(BUILD)/mend
 FINAL_DIR := $(BUILD)/final
 ORFS_WORK := $(BUILD)/orfs
 RESULTS   := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN)/base
@@ -24,6 +27,17 @@ REPORTS   := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
 
 SIGNOFF_DIR := $(BUILD)/$(DESIGN)
 
+# The layout is built from the line control of the released layouts, and the metal-only change
+# of eco/pin_registers.tcl brings its final database to the RTL. The RTL's own synthesis is the
+# netlist that sign-off compares with it.
+BASE_SRC_DIR     := $(BUILD)/base_src
+LINE_CTL_FILE     = $(filter %/line_ctl_pix.sv,$(RTL_FILES))
+LAYOUT_RTL_FILES  = $(patsubst $(LINE_CTL_FILE),$(BASE_SRC_DIR)/line_ctl_pix.sv,$(RTL_FILES))
+RTL_SYNTH_DIR    := $(BUILD)/synth_rtl
+MEND_WORK        := $(BUILD)/mend_orfs
+MEND_RESULTS     := $(MEND_WORK)/results/$(PLATFORM)/$(DESIGN)/base
+MEND_LOGS        := $(MEND_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
+
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # The stock steps of one stage are goals of one call, which must run in order even when make ci
@@ -31,8 +45,12 @@ LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
 ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(ORFS_WORK)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(abspath $(SDC_FILE))
+MEND_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(MEND_WORK)) \
+	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: all synth floorplan gpl place cts grt route final gds views handoff ci check check_final check_test paths \
+.PHONY: all synth rtl_synth floorplan gpl place cts grt route mend final gds views handoff ci check check_final check_test paths \
+	check_mend \
 	picture report clean versions FORCE signoff check_scan check_x check_targets check_pins checks_self_test
 all: place
 
@@ -56,11 +74,11 @@ ci: a1_src b0_src b0_166_src
 	python3 scripts/power_field.py --self-test
 
 .PHONY: ci_part_a0 ci_part_msk16 ci_part_r2 ci_part_b0 ci_part_b0_166
-ci_part_a0: gpl check_test
+ci_part_a0: gpl check_test $(BUILD)/mend_placed/$(DESIGN).def
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	signoff run signoff/$(DESIGN)_a1.toml --only lock,design,bench --out $(BUILD)/signoff/ci_a1
-	LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
+	LANES=$(LANES) tools/equivalence.sh $(BUILD)/mend_placed/$(DESIGN).def $(BUILD)/equivalence
 	signoff run signoff/$(DESIGN).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
 	scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
@@ -91,20 +109,27 @@ check_scan: $(FINAL_DIR)/$(DESIGN).def
 	WORK=$(CHECKS_DIR)/scan_shift SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" $(TOP_ENV) \
 	scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN).def
 
-check_x: $(SYNTH_DIR)/$(DESIGN).odb
-	WORK=$(CHECKS_DIR)/xcheck $(XCHECK_ENV) scripts/xcheck.sh $(SYNTH_DIR)/$(DESIGN).v
+check_x: $(RTL_SYNTH_DIR)/$(DESIGN).v
+	WORK=$(CHECKS_DIR)/xcheck $(XCHECK_ENV) scripts/xcheck.sh $<
 
 check_targets: $(FINAL_DIR)/$(DESIGN).def
 	WORK=$(CHECKS_DIR)/targets UTIL_MIN=$(UTIL_MIN) UTIL_MAX=$(UTIL_MAX) $(TOP_ENV) \
 	scripts/check_targets.py $(FINAL_DIR)/$(DESIGN).def
 
+# the metal-only change against the layout it starts from: base layers by XOR, and the final
+# netlist against the RTL
+check_mend: $(BASE_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).gds
+	WORK=$(CHECKS_DIR)/mend_xor THREADS=$(THREADS) TOP=$(DESIGN) scripts/base_layer_xor.sh $(BASE_DIR)/$(DESIGN).gds \
+	  $(FINAL_DIR)/$(DESIGN).gds
+	DESIGN_JSON=$(LEVEL_JSON) LANES=$(LANES) tools/equivalence.sh $(FINAL_DIR)/$(DESIGN).def $(BUILD)/equivalence_mend
+
 check_pins: $(SYNTH_DIR)/$(DESIGN).odb
 	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
 
-checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb
+checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb $(RTL_SYNTH_DIR)/$(DESIGN).v
 	WORK=$(CHECKS_DIR)/scan_shift_self SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" $(TOP_ENV) \
 	scripts/scan_shift.sh --self-test $(FINAL_DIR)/$(DESIGN).def
-	WORK=$(CHECKS_DIR)/xcheck_self $(XCHECK_ENV) scripts/xcheck.sh --self-test $(SYNTH_DIR)/$(DESIGN).v
+	WORK=$(CHECKS_DIR)/xcheck_self $(XCHECK_ENV) scripts/xcheck.sh --self-test $(RTL_SYNTH_DIR)/$(DESIGN).v
 	WORK=$(CHECKS_DIR)/targets_self $(TOP_ENV) scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
 	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
@@ -126,7 +151,8 @@ signoff: gds a1_views
 	$(MAKE) --no-print-directory r2_signoff SIGNOFF_FLAGS="$(R2_SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory b0_signoff_b0 SIGNOFF_FLAGS="$(B0_SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory b0_166_signoff_b0_166 SIGNOFF_FLAGS="$(filter-out --release,$(B0_166_SIGNOFF_FLAGS))"
-	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test checks_a1
+	$(MAKE) --no-print-directory check_scan check_x check_targets check_pins checks_self_test checks_a1 check_mend
+	$(MAKE) --no-print-directory msk16_check_mend b0_check_mend b0_166_check_mend
 	$(MAKE) --no-print-directory msk16_checks_derivative
 	$(MAKE) --no-print-directory r2_checks r2_check_x
 	$(MAKE) --no-print-directory b0_checks_b0 b0_compare_views
@@ -183,8 +209,15 @@ ROUTE_SETTINGS = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITER
 FINAL_SETTINGS = USE_FILL
 
 # synthesis
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) tools/synth.tcl $(FLOW_FILES),$(SYNTH_SETTINGS) RTL_FILES)
+$(BASE_SRC_DIR)/line_ctl_pix.sv: $(LINE_CTL_FILE) eco/pin_registers.patch
+	test -n "$(LINE_CTL_FILE)"
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(LINE_CTL_FILE) $(@D)/rtl/line_ctl_pix.sv
+	patch -R -p1 --no-backup-if-mismatch -d $(@D) < eco/pin_registers.patch
+	mv $(@D)/rtl/line_ctl_pix.sv $@ && rmdir $(@D)/rtl
+
+$(SYNTH_DIR)/inputs.sha256: $(BASE_SRC_DIR)/line_ctl_pix.sv FORCE
+	$(call stamp,$(LAYOUT_RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) tools/synth.tcl $(FLOW_FILES),$(SYNTH_SETTINGS) LAYOUT_RTL_FILES)
 
 $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/reports $(RESULTS)/1_* && mkdir -p $(SYNTH_DIR)/reports $(RESULTS)
@@ -192,7 +225,7 @@ $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/inputs.sha256
 	KEEP_INSERT_ENABLE=$(KEEP_INSERT_ENABLE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SDC_DIR=/opt/signoff \
+	RTL_FILES="$(LAYOUT_RTL_FILES)" SDC_FILE=$(SDC_FILE) SDC_DIR=/opt/signoff \
 	SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
 	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1
 	$(ORFS) do-yosys
@@ -202,6 +235,23 @@ $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/inputs.sha256
 	cp $(RESULTS)/1_synth.sdc $(SYNTH_DIR)/$(DESIGN).sdc
 	cp $(LOGS)/1_synth.log $(SYNTH_DIR)/
 	$(call export_def,$(SYNTH_DIR)/$(DESIGN).odb,$(SYNTH_DIR)/$(DESIGN).def)
+
+# synthesis of the RTL, the netlist that sign-off and the four-state check read
+$(RTL_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) tools/synth.tcl $(FLOW_FILES),$(SYNTH_SETTINGS) RTL_FILES)
+
+$(RTL_SYNTH_DIR)/$(DESIGN).v: SYNTH_RECORD = $(RTL_SYNTH_DIR)/run.json
+$(RTL_SYNTH_DIR)/$(DESIGN).v: $(RTL_SYNTH_DIR)/inputs.sha256
+	rm -rf $(RTL_SYNTH_DIR)/reports && mkdir -p $(RTL_SYNTH_DIR)/reports
+	DESIGN_NAME=$(DESIGN) NUM_CORES=$(THREADS) LANES=$(LANES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	KEEP_INSERT_ENABLE=$(KEEP_INSERT_ENABLE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SDC_DIR=/opt/signoff \
+	SYNTH_REPORTS=$(RTL_SYNTH_DIR)/reports SYNTH_NETLIST=$@ \
+	$(SYNTH_CMD) > $(RTL_SYNTH_DIR)/synth.log 2>&1
+
+rtl_synth: $(RTL_SYNTH_DIR)/$(DESIGN).v
 
 # outline, macros, keep-outs, scan flops, shared ties and power grid
 $(FLOOR_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).odb FORCE
@@ -260,33 +310,72 @@ $(ROUTE_DIR)/$(DESIGN).odb: $(ROUTE_DIR)/inputs.sha256
 	cp $(LOGS)/5_2_*.log $(LOGS)/5_3_*.log $(ROUTE_DIR)/
 	-cp $(REPORTS)/5_route_drc.rpt $(REPORTS)/drt_antennas.log $(ROUTE_DIR)/
 
-# final report, extraction, DEF, netlist and GDS
-$(FINAL_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+# final report, extraction, DEF, netlist and GDS of the layout before the metal-only change
+$(BASE_DIR)/inputs.sha256: $(ROUTE_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).sdc $(FLOW_FILES),$(FINAL_SETTINGS))
 
-$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha256
+$(BASE_DIR)/$(DESIGN).def: $(BASE_DIR)/inputs.sha256
 	rm -f $(RESULTS)/6_*
 	mkdir -p $(RESULTS)
 	cp $(ROUTE_DIR)/$(DESIGN).odb $(RESULTS)/5_route.odb
 	cp $(ROUTE_DIR)/$(DESIGN).sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	cp $(RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
-	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
-	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN).spef
-	cp $(LOGS)/6_*.log $(FINAL_DIR)/
+	cp $(RESULTS)/6_final.odb $(BASE_DIR)/$(DESIGN).odb
+	cp $(RESULTS)/6_final.sdc $(BASE_DIR)/$(DESIGN).sdc
+	cp $(RESULTS)/6_final.v $(BASE_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(BASE_DIR)/$(DESIGN).spef
+	cp $(LOGS)/6_*.log $(BASE_DIR)/
 	cp $(RESULTS)/6_final.def $@
 
-$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
+$(BASE_DIR)/$(DESIGN).gds: $(BASE_DIR)/$(DESIGN).def
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.gds $@
-	cp $(LOGS)/6_1_merge.log $(FINAL_DIR)/
+	cp $(LOGS)/6_1_merge.log $(BASE_DIR)/
+
+# the pin registers' reset pins moved to tie nets, and those nets routed again
+MEND_FILES = eco/pin_registers.tcl eco/eco_util.tcl flow/fastroute.tcl flow/global_route_layers.tcl
+
+$(MEND_DIR)/inputs.sha256: $(BASE_DIR)/$(DESIGN).def FORCE
+	$(call stamp,$(BASE_DIR)/$(DESIGN).odb $(BASE_DIR)/$(DESIGN).sdc $(MEND_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc),)
+
+$(MEND_DIR)/$(DESIGN).odb: $(MEND_DIR)/inputs.sha256
+	rm -f $@ && mkdir -p $(MEND_DIR)
+	START_ODB=$(BASE_DIR)/$(DESIGN).odb OUT_DIR=$(MEND_DIR) DESIGN_NAME=$(DESIGN) SDC_FILE=$(abspath $(SDC_FILE)) \
+	LIB_FILES="$(SLOW_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+	$(PNR_CMD) eco/pin_registers.tcl > $(MEND_DIR)/eco.log 2>&1 || { tail -20 $(MEND_DIR)/eco.log; exit 1; }
+
+mend: $(MEND_DIR)/$(DESIGN).odb
+
+# final report, extraction, DEF, netlist and GDS of the changed layout, in a work folder of its own
+$(FINAL_DIR)/$(DESIGN).def: $(MEND_DIR)/$(DESIGN).odb
+	rm -rf $(MEND_RESULTS) $(MEND_LOGS) && mkdir -p $(MEND_RESULTS) $(FINAL_DIR)
+	cp $(MEND_DIR)/$(DESIGN).odb $(MEND_RESULTS)/6_1_fill.odb
+	cp $(MEND_DIR)/$(DESIGN).sdc $(MEND_RESULTS)/6_1_fill.sdc
+	cp $(MEND_DIR)/$(DESIGN).sdc $(MEND_RESULTS)/5_route.sdc
+	$(MEND_ORFS) do-6_final.sdc do-6_report
+	cp $(MEND_RESULTS)/6_final.odb $(FINAL_DIR)/$(DESIGN).odb
+	cp $(MEND_RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	cp $(MEND_RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN).v
+	cp $(MEND_RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN).spef
+	cp $(MEND_LOGS)/6_*.log $(FINAL_DIR)/
+	cp $(MEND_RESULTS)/6_final.def $@
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def
+	$(MEND_ORFS) do-gds
+	cp $(MEND_RESULTS)/6_final.gds $@
+	cp $(MEND_LOGS)/6_1_merge.log $(FINAL_DIR)/
+
+# the edit alone on the placed database, whose netlist make ci proves equal to the RTL
+$(BUILD)/mend_placed/$(DESIGN).def: $(GPL_DIR)/$(DESIGN).odb $(MEND_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	EDIT_ONLY=1 START_ODB=$(GPL_DIR)/$(DESIGN).odb OUT_DIR=$(@D) DESIGN_NAME=$(DESIGN) \
+	LIB_FILES="$(SLOW_LIB_FILES)" $(PNR_CMD) eco/pin_registers.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 
 # views at the paths that sign-off reads
 views: $(SIGNOFF_DIR)/synth.v $(SIGNOFF_DIR)/final.def $(SIGNOFF_DIR)/final.gds
 
-$(SIGNOFF_DIR)/synth.v: $(SYNTH_DIR)/$(DESIGN).odb
-	mkdir -p $(@D) && cp $(SYNTH_DIR)/$(DESIGN).v $@
+$(SIGNOFF_DIR)/synth.v: $(RTL_SYNTH_DIR)/$(DESIGN).v
+	mkdir -p $(@D) && cp $< $@
 
 $(SIGNOFF_DIR)/final.def: $(FINAL_DIR)/$(DESIGN).def
 	mkdir -p $(@D) && cp $< $@
@@ -362,7 +451,8 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(GPL_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) \
-	  $(FINAL_DIR) $(SIGNOFF_DIR) $(ORFS_WORK)
+	  $(BASE_DIR) $(MEND_DIR) $(FINAL_DIR) $(SIGNOFF_DIR) $(ORFS_WORK) $(MEND_WORK) $(BASE_SRC_DIR) \
+	  $(RTL_SYNTH_DIR) $(BUILD)/mend_placed
 
 FORCE:
 

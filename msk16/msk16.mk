@@ -29,17 +29,19 @@ msk16_src: $(MSK16_DIR)/design.json
 # any stage or check of the flow above, for the derivative: msk16_gpl, msk16_gds and so on
 msk16_%: $(MSK16_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory FLOW_CONFIG=msk16/config.mk DESIGN=trough_msk16 BUILD=$(MSK16_DIR) \
-	  RTL_FILES="$$($(MSK16_FILES) $(MSK16_DIR)/design.json)" SDC_FILE=$(MSK16_SDC) $*
+	  LEVEL_JSON=$(MSK16_DIR)/design.json RTL_FILES="$$($(MSK16_FILES) $(MSK16_DIR)/design.json)" SDC_FILE=$(MSK16_SDC) $*
 include msk16/checks.mk
 
 # the derivative's share of make ci, run as make msk16_ci_derivative: its bench with coverage and
 # mutants, its flow through global placement with the layout and scan checks, equivalence of
 # that netlist and an early sign-off of the placed layout
 .PHONY: ci_derivative signoff_derivative checks_derivative
-ci_derivative: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins
+ci_derivative: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins \
+		$(BUILD)/mend_placed/$(DESIGN).def
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
+	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(BUILD)/mend_placed/$(DESIGN).def \
+	  $(BUILD)/equivalence
 	signoff run signoff/$(DESIGN).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start scripts/random_start.sh $(BUILD)/design.json
 

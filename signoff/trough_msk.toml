@@ -9,6 +9,33 @@ synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
+# the layout is a metal-only change of the one that the flow builds: the vid_frame and
+# vid_line_start pin registers leave the clk_pix reset for tie nets
+[frozen]
+start = "build/base/trough_msk.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the change touches 4 nets, and the router may move a few neighbours to make way
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

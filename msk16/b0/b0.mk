@@ -31,7 +31,7 @@ b0_src: $(B0_DIR)/design.json
 # any stage or check of the flow for B0: b0_gpl, b0_gds, b0_ci_b0 and so on
 b0_%: $(B0_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory FLOW_CONFIG=msk16/b0/config.mk DESIGN=trough_msk16 BUILD=$(B0_DIR) \
-	  LEVEL=trough_msk16_b0 RTL_FILES="$$($(MSK16_FILES) $(B0_DIR)/design.json)" SDC_FILE=$(B0_SDC) $*
+	  LEVEL=trough_msk16_b0 LEVEL_JSON=$(B0_DIR)/design.json RTL_FILES="$$($(MSK16_FILES) $(B0_DIR)/design.json)" SDC_FILE=$(B0_SDC) $*
 
 # revision 1's pins, which B0 keeps: make b0_pin_table writes msk16/b0/pins.tcl again from
 # revision 1's final layout
@@ -109,10 +109,12 @@ ifeq ($(LEVEL),trough_msk16_b0)
 
 # B0's share of make ci: its bench with coverage and mutants, its flow through global placement
 # with the layout and scan checks, equivalence of that netlist and an early sign-off
-ci_b0: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins
+ci_b0: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins \
+		$(BUILD)/mend_placed/$(DESIGN).def
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
+	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(BUILD)/mend_placed/$(DESIGN).def \
+	  $(BUILD)/equivalence
 	signoff run signoff/$(LEVEL).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start scripts/random_start.sh $(BUILD)/design.json
 

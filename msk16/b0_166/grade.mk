@@ -33,7 +33,7 @@ b0_166_src: $(B0_166_DIR)/design.json
 # any stage or check of the flow for the grade: b0_166_gpl, b0_166_gds, b0_166_ci_b0_166 and so on
 b0_166_%: $(B0_166_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory FLOW_CONFIG=msk16/b0_166/config.mk DESIGN=trough_msk16 BUILD=$(B0_166_DIR) \
-	  LEVEL=trough_msk16_b0_166 RTL_FILES="$$($(MSK16_FILES) $(B0_166_DIR)/design.json)" SDC_FILE=$(B0_166_SDC) $*
+	  LEVEL=trough_msk16_b0_166 LEVEL_JSON=$(B0_166_DIR)/design.json RTL_FILES="$$($(MSK16_FILES) $(B0_166_DIR)/design.json)" SDC_FILE=$(B0_166_SDC) $*
 
 # picture of the grade's routed layout, coloured by unit as B0's
 .PHONY: b0_166_picture
@@ -56,10 +56,12 @@ include msk16/b0_166/record.mk
 # the grade's share of make ci, as B0's: its bench with coverage and mutants, its flow through
 # global placement with the layout and scan checks, equivalence of that netlist, an early sign-off
 # and the bench from random starts
-ci_b0_166: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins
+ci_b0_166: gpl check_test check_scan_clocks check_scan_clocks_self_test check_pins \
+		$(BUILD)/mend_placed/$(DESIGN).def
 	PLACEMENT=global $(CHECK_LAYOUT) $(GPL_DIR)/$(DESIGN).def
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(GPL_DIR)/$(DESIGN).def $(BUILD)/equivalence
+	DESIGN_JSON=$(BUILD)/design.json LANES=$(LANES) tools/equivalence.sh $(BUILD)/mend_placed/$(DESIGN).def \
+	  $(BUILD)/equivalence
 	signoff run signoff/$(LEVEL).toml --early $(GPL_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early
 	SIM_EXE=$(SIM_EXE) WORK=$(BUILD)/random_start scripts/random_start.sh $(BUILD)/design.json
 
