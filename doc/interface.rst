@@ -85,6 +85,16 @@ func   0        0          clk_core 7.518 ns, clk_pix 13.468 ns,
 shift  1        1          every clock at 40 ns
 =====  =======  =========  ========================================
 
+The table gives each clock's shortest period (clk_core 6.000 ns in the
+166.7 MHz grade). A clock can run slower, and its cycles can vary in length.
+Rules and counts within one domain hold at any period. Figures that set one
+clock against another or are given in lines or time, such as a run within 20
+lines or the shortest line, hold at the table's periods unless their section
+gives a range. A clock can stop, low, at any time and for any length. Its
+domain then waits, and so does every transfer that it sends or receives,
+until the clock runs again. Lines that a stop of clk_core delays are sent as
+zeros with late_line.
+
 With scan_mode at 1 the reset synchronizers are bypassed and each reset pin
 drives its flops directly. scan_en is also the test enable of every clock
 gate. There are CHAINS scan chains, and each chain runs on one clock. The
@@ -143,10 +153,12 @@ held high for longer counts once. The rising edge of the registered
 vid_frame sends the frame start.
 
 The block is sized for 1080p60, with strobes 1,100 clk_pix cycles apart and
-1,125 lines a frame (Trough-MSK block plan, Sizes and margins). Longer lines
-only add margin. With shorter lines the keys stay correct as long as each
-line's spans are loaded before its strobe; a line whose spans are not ready is
-sent as zeros and sets late_line.
+1,125 lines a frame (Trough-MSK block plan, Sizes and margins). A frame can
+have any length up to 2,048 lines, and vid_line can jump. A strobe whose line
+does not follow the previous strobe's was not requested. Lines of at least
+1,007 clk_pix cycles are keyed at the periods of the mode table (Trough-MSK
+block plan, Video timing). A shorter line can be sent as zeros with
+late_line.
 
 Every strobe produces one line of key. key_valid is high for 960 consecutive
 clk_pix cycles, which carry pairs 0 to 959 (columns 0 to 1919) in order. When
@@ -154,9 +166,10 @@ the strobe is registered at the pin by edge E, key_valid is high after edge
 E + 8 at the latest. Verification reports this count as the figure
 key_latency, and its limit is 8.
 
-The line that follows a strobe is requested from clk_core at that strobe, so
-line L is requested at the strobe of line L - 1 and the first line of a frame
-is never requested. A run started by vid_frame ends within 20 lines, and the
+The line that follows a strobe is requested from clk_core on the clk_pix edge
+after the one that registers the strobe. Line L is requested at the strobe of
+line L - 1, modulo 2048, so the first line of a frame is requested only in a
+frame of 2,048 lines. A run started by vid_frame ends within 20 lines, and the
 lines requested during it are answered with empty spans. Boxes must therefore
 lie on line 21 or later. A line is sent as zeros, with key_valid as usual, in
 these cases:
@@ -164,8 +177,10 @@ these cases:
 ==============================================================  =========
 case                                                            late_line
 ==============================================================  =========
-the first line of a frame (never requested)                     not set
-the first strobe after the release of rst_pix_n                 not set
+a line that was not requested (the first line of a frame, or    not set
+after a jump of vid_line)
+the first strobe after the release of rst_pix_n, with the       not set
+exception given under Reset of one domain alone
 chords_valid clear (before the first run, during a run, after   not set
 rst_core_n until the next run completes)
 a requested line that is not ready at its strobe                set
@@ -199,8 +214,11 @@ rst_core_n was asserted. Its acknowledge is already crossing into clk_ctl and
 can still arrive, with valid read data, within four clk_ctl cycles of the
 assertion.
 An access that has not been acknowledged when rst_ctl_n is asserted starts
-afresh after the release if reg_req is still high. A descriptor write of such
-an access may have been performed already.
+afresh after the release if reg_req is still high. So does an access that was
+acknowledged before the assertion, because the reset clears the record of its
+reg_ack. The master must drop reg_req so that the third clk_ctl edge after
+the pin rises samples it low, or the access runs again. A descriptor write of
+such an access may have been performed already.
 
 Access latency
 --------------
@@ -490,8 +508,12 @@ bits   field            access  reset  meaning
 31:6   reserved         RO      0
 =====  ===============  ======  =====  =======================================
 
-A live bit shows its clk_core level through a two-flop synchronizer, about
-two clk_ctl cycles late, and reads 0 for the first cycles after rst_ctl_n.
+A live bit shows its clk_core level through a two-flop synchronizer. A read
+whose reg_ack comes on the third clk_ctl edge after the clk_core edge that
+changed the bit, or later, shows the change (from the fourth when the first
+stage resolves late). One whose reg_ack comes on the first or second edge
+shows the old level. The live bits read 0 for the first cycles after
+rst_ctl_n.
 The live bits are synchronized one by one, so a read taken while they change
 can show a combination that never existed in clk_core. Bits 3 and 4, and
 bit 5 in A1, are sticky. An event sets its bit, and a read of status returns
@@ -515,27 +537,8 @@ several lanes in one clk_core cycle make one event. Overflows that come while
 an earlier event is in its handshake are merged into one further event, which
 sets the bit again after that handshake. A read taken in between returns 1,
 and the next read can return 1 once more for overflows that came before the
-first read. The latency of an overflow is counted in clk_ctl cycles from the
+first read. Its latency is given under Event latency, counted from the
 clk_core edge on which the lane's overflow register takes the lost crossing.
-A status read whose reg_ack comes that many clk_ctl rising edges later, or
-after, returns the bit as 1 unless another read has cleared it since the
-overflow's event set it:
-
-==================================================  ==============  ==========
-overflow                                            clk_ctl cycles  at most
-==================================================  ==============  ==========
-no earlier event in its handshake                   6               120 ns
-merged while an earlier event is in its handshake   13              260 ns
-==================================================  ==============  ==========
-
-The event source raises its request on the next clk_core edge, the first
-synchronizer stage takes it on the first or second clk_ctl edge after the
-overflow, and the second stage, the event pulse, the bit and the read take
-one edge each, which makes 6. A merged event is sent only after the
-acknowledge of the earlier one has risen and fallen through both
-synchronizers. Both figures hold at the specified clocks and allow each
-synchronizer to resolve one cycle late when its input changes less than 1 ns
-before its clock edge.
 
 No descriptor can set sorter_overflow. A flattened box gives at most 12
 crossings a line (Trough-MSK block plan, Sorting and spans), so only chord
@@ -567,11 +570,50 @@ bits   field            access  reset  meaning
 
 A line's count runs from the cycle in which the lanes are started
 (lane_start) through the last cycle in which any lane is busy, and both are
-counted. Lines answered with empty spans are counted as well. A line that
-rst_core_n interrupts is not reported. Each count reaches clk_ctl through a
-handshake a few cycles after the line ends. The lanes are designed to finish
+counted. Lines answered with empty spans are counted as well, and take 10
+cycles. A line that rst_core_n interrupts is not reported. Each count reaches
+clk_ctl through a handshake, with the latency given under Event latency. The lanes are designed to finish
 a line in at most 656 clk_core cycles, and verification reports the largest
 count as the figure line_cycles with that limit.
+
+Event latency
+-------------
+
+Every event reaches clk_ctl through a four-phase handshake: late_line,
+flatten_overrun, sorter_overflow, the run-done that steps frame_count and each
+line count. Events that come while an earlier one is in its handshake are
+merged into one further event, which is sent once that handshake has ended.
+The latency is counted in clk_ctl cycles from the edge of the source clock
+that registers the event. A read whose reg_ack comes that many clk_ctl rising
+edges later, or after, shows the event: its sticky bit reads 1 unless another
+read has cleared it since, frame_count has stepped, or line_cycles_max holds
+at least the count.
+
+================================  =================================  ==============  ==============
+event                             registered on                      first event     merged
+================================  =================================  ==============  ==============
+sorter_overflow                   the clk_core edge on which the     6 (120 ns)      13 (260 ns)
+                                  lane's overflow register takes
+                                  the lost crossing
+flatten_overrun, run-done         the clk_core edge of the event     6 (120 ns)      13 (260 ns)
+line count                        the clk_core edge on which the     6 (120 ns)      14 (280 ns)
+                                  line's last lane is idle
+late_line                         the clk_pix edge two after the     6 (120 ns)      14 (280 ns)
+                                  one that registers the strobe at
+                                  the pin
+================================  =================================  ==============  ==============
+
+The event source raises its request on its next edge, the first
+synchronizer stage takes it on the first or second clk_ctl edge after the
+event, and the second stage, the event pulse, the register and the read take
+one edge each, which makes 6. A merged event is sent only after the
+acknowledge of the earlier one has risen and fallen through both
+synchronizers. The acknowledge of a clk_pix event returns through clk_pix
+synchronizers, and a line count waits one clk_core edge more, because its
+source leaves a cycle between two transfers. The figures hold at the mode
+table's periods. With clk_core at 6.000 ns the merged clk_core figures are 12
+and 13. All of them allow each synchronizer to resolve one cycle late when its input
+changes less than 1 ns before its clock edge.
 
 Identification (0x804, trough_msk16 only)
 -----------------------------------------
@@ -742,7 +784,8 @@ Requests that meet
        clk_ctl in the clearing cycle of line_cycles is kept in the same way,
        and the register then holds that count.
    * - reg_req held high after reg_ack
-     - No second access starts. The block waits until its registered reg_req
+     - No second access starts, unless rst_ctl_n comes before reg_req falls
+       (Register port). The block waits until its registered reg_req
        has been seen low, so a clear-on-read register is never read twice by
        one access.
 
@@ -775,9 +818,12 @@ rst_core_n  A run in progress stops and is not counted. chords_valid and
             has seen is delivered.
 rst_pix_n   key_data and key_valid go to 0 at once, and key_valid stays low
             until the first strobe after the release. That line is sent as
-            zeros without late_line, and the line that it requests is keyed
-            as usual. vid_* are ignored during the reset, so a vid_frame then
-            starts no run. The register port is not affected.
+            zeros without late_line, unless it is the line that the last
+            strobe before the reset requested and its spans are loaded
+            between the release and its strobe; it is then keyed as usual.
+            The line that it requests is keyed as usual. vid_* are ignored
+            during the reset, so a vid_frame then starts no run. The
+            register port is not affected.
 rst_ctl_n   No access is acknowledged until the release. flatten_hold returns
             to 1, and late_line, flatten_overrun, frame_count and
             line_cycles_max return to 0, as does sorter_overflow in A1. The
@@ -975,7 +1021,10 @@ reads 0x00000210 at 0x804, since its programming model is revision 2's, and
 The one change visible at the ports is timing within the limits above: each
 lane skips the chord reads of a box whose lines do not include the requested
 line, so a line takes fewer clk_core cycles than on revision 2 and the
-line-cycle report at 0x803 reads lower. The bound of 656 cycles, the key
+line-cycle report at 0x803 reads lower. A skipped box takes 3 cycles in its
+lane instead of the 70 of a box whose chords all miss, so a line on which
+every box is skipped reads 14 (282 on revision 2). A box that is read takes
+the cycles that it takes on revision 2. The bound of 656 cycles, the key
 latency of at most 8 clk_pix cycles and the order of every event are
 unchanged. Software that needs to tell B0 from revision 2 must use the chip's
 own identification.

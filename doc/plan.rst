@@ -335,7 +335,11 @@ boxes of at most 16 crossings each.
 Line control
 ------------
 
-The timing inputs are registered next to their pins. On a strobe
+The timing inputs are registered next to their pins. The pin registers
+sample their pins in reset as well, and only the delayed copies of the strobe
+and vid_frame, which find their rising edges, reset high. A level that is
+high across the release of rst_pix_n is therefore no edge, while a strobe
+registered on the first clk_pix edge after the release is one. On a strobe
 (vid_line_start) with vid_line = L, line_ctl_pix passes the strobe and L to
 the renderer and requests line L + 1 (modulo 2048) from the core side. The
 rising edge of the registered vid_frame sends a frame start to clk_core. line_ctl_core
@@ -379,8 +383,13 @@ with the strobe of line 0. Box y coordinates use the same numbering, so no
 line offset is kept inside the block. The block takes the rising edge of each
 registered input, so a level held longer still counts once.
 
-Line L is requested at the strobe of line L - 1, so the first line of a frame
-is never requested and is keyed as zeros. A run started by vid_frame ends
+Line L is requested at the strobe of line L - 1, modulo 2048, so the first
+line of a frame is requested only in a frame of 2,048 lines, and is otherwise
+keyed as zeros. The next line's spans are loaded at most 8 + 960 + 38 =
+1,006 clk_pix cycles after a strobe (key latency, output and load, Renderer),
+and the lanes answer its request within 656 clk_core cycles, far less than
+that at the specified clocks. Lines of at least 1,007 clk_pix cycles are
+therefore keyed. A run started by vid_frame ends
 within 20 lines, and lines requested during it are answered with empty spans.
 Boxes must therefore start at least 21 lines after the frame start, or 22
 when vid_frame may come later than the strobe of line 0.
