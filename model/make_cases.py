@@ -52,6 +52,12 @@ EXACT, OR_ZERO, SKIP, EITHER = range(4)
 PROGRAM_BASE = 0x10
 MEMORY_WORDS = 1 << 17
 
+# a release of rst_pix_n 2 to 16 clk_pix edges before the next strobe, after at least 4 clk of
+# reset, with an operation code clear of the later levels' 17 to 23
+STROBE_RESET = 24
+STROBE_EDGES = 16
+STROBE_RESET_CLK = 4
+
 # register bridge runs, with operation codes clear of the A1 stepping's probe (17). clk_core
 # stops at most 16 of its edges after the bridge request, within 200 ns of the group's start,
 # and the access after an rst_ctl_n pulse is launched within 400 ns of the release.
@@ -405,6 +411,22 @@ class Case:
             self.emit(MASK, data=0xFFFF0000)
             self.emit(READ, FRAME_COUNT, data=0)
 
+    def strobe_reset(self, offset, edge):
+        """rst_pix_n from the group's offset until the release that puts the next strobe on the given edge."""
+        index = self.index
+        if index < 0:
+            self.fault("strobe_reset needs a line in progress")
+        period = self.entries[index]["period"]
+        if not 2 <= edge <= STROBE_EDGES:
+            self.fault(f"strobe_reset places the strobe 2 to {STROBE_EDGES} clk_pix edges after the release")
+        if offset + STROBE_RESET_CLK > period - edge + 1:
+            self.fault(f"strobe_reset at clk {offset} leaves less than {STROBE_RESET_CLK} clk of reset "
+                       f"before its release in a line of {period} clk")
+        if offset < OUTPUT_DONE:
+            self.entries[index]["mode"] = SKIP
+        self.pending = {"kind": "after_pix_reset"}
+        self.strobe_resets.append(index)
+
     # descriptors
 
     def write_word(self, word_index, word, halves=(0, 1)):
@@ -532,6 +554,9 @@ class Case:
             domain, delay_ns, duration_ns = args
             self.reset(domain, offset, delay_ns, duration_ns)
             self.emit(RESET, argument=DOMAINS[domain], data=delay_ns << 16 | duration_ns)
+        elif kind == "strobe_reset":
+            self.strobe_reset(offset, args[0])
+            self.emit(STROBE_RESET, argument=args[0])
         elif kind == "stop":
             domain, delay_ns, duration_ns = args
             if domain == "core":
@@ -649,6 +674,7 @@ class Case:
 
     def build(self):
         spec = self.spec
+        self.strobe_resets = []
         for item in spec.get("before", []):
             self.action(item, 0)
         self.emit(START_VIDEO)
@@ -691,6 +717,8 @@ class Case:
                     for item in actions:
                         self.action(item, offset)
                     self.emit(DEADLINE, data=self.group_end)
+        if any(index == len(self.entries) - 1 for index in self.strobe_resets):
+            self.fault("strobe_reset in the last line has no strobe to place")
         self.emit(VIDEO_END)
 
         self.index = len(self.entries) + RUN_LINES

@@ -173,6 +173,56 @@ module trough_msk_tb;
     reset_busy[domain] = 1'b0;
   endtask
 
+  // rst_pix_n released against the next strobe
+  localparam int  OP_STROBE_RESET = 24;
+  localparam real RELEASE_LAG_NS = 1.0;
+  localparam real EDGE_CLEARANCE_NS = 0.5;
+
+  int  strobe_edge;
+  int  release_edges;
+  real pix_released_at;
+  real pix_edge_at;
+
+  // the release follows a falling clk_pix edge, so that the next strobe is registered on the
+  // given rising edge after it
+  task automatic release_before_strobe(input int edges);
+    int entry;
+    int release_pixel;
+    entry = video_index;
+    release_pixel = int'(memory[video_base + 2 * entry][23:12]) - edges + 1;
+    set_reset(DOMAIN_PIX, 1'b0);
+    wait (video_index != entry || video_pixel >= release_pixel);
+    #(RELEASE_LAG_NS);
+    strobe_edge = edges;
+    set_reset(DOMAIN_PIX, 1'b1);
+    reset_busy[DOMAIN_PIX] = 1'b0;
+  endtask
+
+  always @(posedge rst_pix_n) begin
+    pix_released_at = $realtime;
+    release_edges = 0;
+  end
+
+  // the edges are counted from the pin itself, so a release that drifts fails the run
+  always @(posedge clk_pix) begin
+    if (strobe_edge > 0 && rst_pix_n === 1'b1) begin
+      release_edges++;
+      if (release_edges == 1 && ($realtime - pix_released_at < EDGE_CLEARANCE_NS
+                                 || pix_released_at - pix_edge_at < EDGE_CLEARANCE_NS)) begin
+        fail($sformatf("rst_pix_n released %0.3f ns after and %0.3f ns before a clk_pix edge",
+                       pix_released_at - pix_edge_at, $realtime - pix_released_at));
+      end
+      if (vid_line_start === 1'b1) begin
+        if (release_edges != strobe_edge) begin
+          fail($sformatf("strobe registered on clk_pix edge %0d after the release of rst_pix_n, expected edge %0d",
+                         release_edges, strobe_edge));
+        end
+        strobe_edge = 0;
+      end
+    end
+    pix_edge_at = $realtime;
+  end
+
   // clock stops
   task automatic set_stopped(input int domain, input logic stopped);
     break_calm(domain);
@@ -619,6 +669,10 @@ module trough_msk_tb;
     scan_mode = 1'b0;
     scan_in = '0;
     reset_busy = '0;
+    strobe_edge = 0;
+    release_edges = 0;
+    pix_released_at = 0.0;
+    pix_edge_at = 0.0;
     core_stopped = 1'b0;
     pix_stopped = 1'b0;
     outstanding = 1'b0;
@@ -738,6 +792,9 @@ module trough_msk_tb;
         OP_END: begin
           wait (video_done === 1'b1);
           finish_line();
+          if (strobe_edge > 0) begin
+            fail("no strobe after a release of rst_pix_n placed against one");
+          end
           for (int entry = 0; entry < fault_count; entry++) begin
             if (!chord_fault_pkg::applied[entry]) begin
               fail($sformatf("fault word %0d (lane %0d bank %0d address %0d) never replaced a chord word", entry,
@@ -847,6 +904,13 @@ module trough_msk_tb;
           duration_ns = real'(data[15:0]);
           fork
             stop_clock(domain, delay_ns, duration_ns);
+          join_none
+        end
+        OP_STROBE_RESET: begin
+          reset_busy[DOMAIN_PIX] = 1'b1;
+          fork
+            automatic int edges = argument;
+            release_before_strobe(edges);
           join_none
         end
         OP_GIVE_UP: give_up_next = 1'b1;
