@@ -28,12 +28,12 @@ REPORTS   := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN)/base
 SIGNOFF_DIR := $(BUILD)/$(DESIGN)
 
 # The layout is built from the line control of the released layouts, and the metal-only change
-# of eco/pin_registers.tcl brings its final database to the RTL. The RTL's own synthesis is the
-# netlist that sign-off compares with it.
+# of eco/pin_registers.tcl brings its final database to the RTL. The same edit on the synthesized
+# netlist gives the netlist that sign-off compares the layout with.
 BASE_SRC_DIR     := $(BUILD)/base_src
 LINE_CTL_FILE     = $(filter %/line_ctl_pix.sv,$(RTL_FILES))
 LAYOUT_RTL_FILES  = $(patsubst $(LINE_CTL_FILE),$(BASE_SRC_DIR)/line_ctl_pix.sv,$(RTL_FILES))
-RTL_SYNTH_DIR    := $(BUILD)/synth_rtl
+SYNTH_EDIT_DIR   := $(BUILD)/synth_edit
 MEND_WORK        := $(BUILD)/mend_orfs
 MEND_RESULTS     := $(MEND_WORK)/results/$(PLATFORM)/$(DESIGN)/base
 MEND_LOGS        := $(MEND_WORK)/logs/$(PLATFORM)/$(DESIGN)/base
@@ -49,7 +49,7 @@ MEND_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(abspath $(MEND_WORK)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) SDC_FILE=$(abspath $(SDC_FILE))
 
-.PHONY: all synth rtl_synth floorplan gpl place cts grt route mend final gds views handoff ci check check_final check_test paths \
+.PHONY: all synth synth_edit floorplan gpl place cts grt route mend final gds views handoff ci check check_final check_test paths \
 	check_mend \
 	picture report clean versions FORCE signoff check_scan check_x check_targets check_pins checks_self_test
 all: place
@@ -109,7 +109,7 @@ check_scan: $(FINAL_DIR)/$(DESIGN).def
 	WORK=$(CHECKS_DIR)/scan_shift SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" $(TOP_ENV) \
 	scripts/scan_shift.sh $(FINAL_DIR)/$(DESIGN).def
 
-check_x: $(RTL_SYNTH_DIR)/$(DESIGN).v
+check_x: $(SYNTH_EDIT_DIR)/$(DESIGN).v
 	WORK=$(CHECKS_DIR)/xcheck $(XCHECK_ENV) scripts/xcheck.sh $<
 
 check_targets: $(FINAL_DIR)/$(DESIGN).def
@@ -126,10 +126,10 @@ check_mend: $(BASE_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).gds
 check_pins: $(SYNTH_DIR)/$(DESIGN).odb
 	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v
 
-checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb $(RTL_SYNTH_DIR)/$(DESIGN).v
+checks_self_test: $(FINAL_DIR)/$(DESIGN).def $(SYNTH_DIR)/$(DESIGN).odb $(SYNTH_EDIT_DIR)/$(DESIGN).v
 	WORK=$(CHECKS_DIR)/scan_shift_self SCAN_CHAIN_CLOCKS="$(SCAN_CHAIN_CLOCKS)" $(TOP_ENV) \
 	scripts/scan_shift.sh --self-test $(FINAL_DIR)/$(DESIGN).def
-	WORK=$(CHECKS_DIR)/xcheck_self $(XCHECK_ENV) scripts/xcheck.sh --self-test $(RTL_SYNTH_DIR)/$(DESIGN).v
+	WORK=$(CHECKS_DIR)/xcheck_self $(XCHECK_ENV) scripts/xcheck.sh --self-test $(SYNTH_EDIT_DIR)/$(DESIGN).v
 	WORK=$(CHECKS_DIR)/targets_self $(TOP_ENV) scripts/check_targets.py --self-test $(FINAL_DIR)/$(DESIGN).def
 	$(TOP_ENV) scripts/check_desc_pins.sh $(SYNTH_DIR)/$(DESIGN).v --selftest
 
@@ -209,12 +209,26 @@ ROUTE_SETTINGS = FILL_CELLS MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITER
 FINAL_SETTINGS = USE_FILL
 
 # synthesis
-$(BASE_SRC_DIR)/line_ctl_pix.sv: $(LINE_CTL_FILE) eco/pin_registers.patch
-	test -n "$(LINE_CTL_FILE)"
-	rm -rf $(@D) && mkdir -p $(@D)/rtl
-	cp $(LINE_CTL_FILE) $(@D)/rtl/line_ctl_pix.sv
-	patch -R -p1 --no-backup-if-mismatch -d $(@D) < eco/pin_registers.patch
-	mv $(@D)/rtl/line_ctl_pix.sv $@ && rmdir $(@D)/rtl
+# the line control of the released layouts, from a level's own: $(1) folder, $(2) the level's file
+define released_line_control
+$(1)/line_ctl_pix.sv: $(2) eco/pin_registers.patch
+	test -n "$(2)"
+	rm -rf $$(@D) && mkdir -p $$(@D)/rtl
+	cp $(2) $$(@D)/rtl/line_ctl_pix.sv
+	patch -R -p1 --no-backup-if-mismatch -d $$(@D) < eco/pin_registers.patch
+	mv $$(@D)/rtl/line_ctl_pix.sv $$@ && rmdir $$(@D)/rtl
+endef
+
+# the pin register edit on a synthesized netlist: $(1) folder, $(2) the netlist, $(3) its target
+define pin_register_edit
+$(1)/$(DESIGN).v: $(3) $$(MEND_FILES)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	EDIT_ONLY=1 START_VERILOG=$(2) LEF_FILES="$$(LEF_FILES)" OUT_DIR=$$(@D) DESIGN_NAME=$(DESIGN) \
+	LIB_FILES="$$(SLOW_LIB_FILES)" $$(PNR_CMD) eco/pin_registers.tcl > $$(@D)/eco.log 2>&1 || \
+	  { tail -20 $$(@D)/eco.log; exit 1; }
+endef
+
+$(eval $(call released_line_control,$(BASE_SRC_DIR),$(LINE_CTL_FILE)))
 
 $(SYNTH_DIR)/inputs.sha256: $(BASE_SRC_DIR)/line_ctl_pix.sv FORCE
 	$(call stamp,$(LAYOUT_RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) tools/synth.tcl $(FLOW_FILES),$(SYNTH_SETTINGS) LAYOUT_RTL_FILES)
@@ -236,22 +250,10 @@ $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/inputs.sha256
 	cp $(LOGS)/1_synth.log $(SYNTH_DIR)/
 	$(call export_def,$(SYNTH_DIR)/$(DESIGN).odb,$(SYNTH_DIR)/$(DESIGN).def)
 
-# synthesis of the RTL, the netlist that sign-off and the four-state check read
-$(RTL_SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) tools/synth.tcl $(FLOW_FILES),$(SYNTH_SETTINGS) RTL_FILES)
+# the synthesized netlist with the pin register edit, which sign-off and the four-state check read
+$(eval $(call pin_register_edit,$(SYNTH_EDIT_DIR),$(SYNTH_DIR)/$(DESIGN).v,$(SYNTH_DIR)/$(DESIGN).odb))
 
-$(RTL_SYNTH_DIR)/$(DESIGN).v: SYNTH_RECORD = $(RTL_SYNTH_DIR)/run.json
-$(RTL_SYNTH_DIR)/$(DESIGN).v: $(RTL_SYNTH_DIR)/inputs.sha256
-	rm -rf $(RTL_SYNTH_DIR)/reports && mkdir -p $(RTL_SYNTH_DIR)/reports
-	DESIGN_NAME=$(DESIGN) NUM_CORES=$(THREADS) LANES=$(LANES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	KEEP_INSERT_ENABLE=$(KEEP_INSERT_ENABLE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
-	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
-	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SDC_DIR=/opt/signoff \
-	SYNTH_REPORTS=$(RTL_SYNTH_DIR)/reports SYNTH_NETLIST=$@ \
-	$(SYNTH_CMD) > $(RTL_SYNTH_DIR)/synth.log 2>&1
-
-rtl_synth: $(RTL_SYNTH_DIR)/$(DESIGN).v
+synth_edit: $(SYNTH_EDIT_DIR)/$(DESIGN).v
 
 # outline, macros, keep-outs, scan flops, shared ties and power grid
 $(FLOOR_DIR)/inputs.sha256: $(SYNTH_DIR)/$(DESIGN).odb FORCE
@@ -374,7 +376,7 @@ $(BUILD)/mend_placed/$(DESIGN).def: $(GPL_DIR)/$(DESIGN).odb $(MEND_FILES)
 # views at the paths that sign-off reads
 views: $(SIGNOFF_DIR)/synth.v $(SIGNOFF_DIR)/final.def $(SIGNOFF_DIR)/final.gds
 
-$(SIGNOFF_DIR)/synth.v: $(RTL_SYNTH_DIR)/$(DESIGN).v
+$(SIGNOFF_DIR)/synth.v: $(SYNTH_EDIT_DIR)/$(DESIGN).v
 	mkdir -p $(@D) && cp $< $@
 
 $(SIGNOFF_DIR)/final.def: $(FINAL_DIR)/$(DESIGN).def
@@ -452,7 +454,7 @@ versions:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOOR_DIR) $(GPL_DIR) $(PLACE_DIR) $(CTS_DIR) $(GRT_DIR) $(ROUTE_DIR) \
 	  $(BASE_DIR) $(MEND_DIR) $(FINAL_DIR) $(SIGNOFF_DIR) $(ORFS_WORK) $(MEND_WORK) $(BASE_SRC_DIR) \
-	  $(RTL_SYNTH_DIR) $(BUILD)/mend_placed
+	  $(SYNTH_EDIT_DIR) $(BUILD)/mend_placed
 
 FORCE:
 

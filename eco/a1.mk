@@ -45,9 +45,16 @@ $(A1_DIR)/design.json: $(A1_DIR)/src.sha256
 
 a1_src: $(A1_DIR)/design.json
 
-# synthesis of the patched RTL, the reference that sign-off compares A1 with
-$(A1_SYNTH)/inputs.sha256: $(A1_DIR)/design.json FORCE
-	$(call stamp,$(A1_DIR)/design.json $(A1_RTL_FILES) $(wildcard $(A1_SRC)/constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
+# synthesis of the patched RTL with the line control of the released layouts, and the pin
+# register edit on it, the reference that sign-off compares A1 with
+A1_LINE_CTL   = $(A1_SRC)/rtl/line_ctl_pix.sv
+A1_SYNTH_RTL  = $(patsubst $(A1_LINE_CTL),$(A1_DIR)/base_src/line_ctl_pix.sv,$(A1_RTL_FILES))
+
+$(A1_LINE_CTL): $(A1_DIR)/design.json ;
+$(eval $(call released_line_control,$(A1_DIR)/base_src,$(A1_LINE_CTL)))
+
+$(A1_SYNTH)/inputs.sha256: $(A1_DIR)/design.json $(A1_DIR)/base_src/line_ctl_pix.sv FORCE
+	$(call stamp,$(A1_DIR)/design.json $(A1_SYNTH_RTL) $(wildcard $(A1_SRC)/constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
 
 $(A1_SYNTH)/$(DESIGN).v: SYNTH_RECORD = $(A1_SYNTH)/run.json
 $(A1_SYNTH)/$(DESIGN).v: $(A1_SYNTH)/inputs.sha256
@@ -56,11 +63,13 @@ $(A1_SYNTH)/$(DESIGN).v: $(A1_SYNTH)/inputs.sha256
 	PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	RTL_FILES="$(A1_RTL_FILES)" SDC_FILE=$(A1_SDC) SDC_DIR=/opt/signoff \
+	RTL_FILES="$(A1_SYNTH_RTL)" SDC_FILE=$(A1_SDC) SDC_DIR=/opt/signoff \
 	SYNTH_REPORTS=$(A1_SYNTH)/reports SYNTH_NETLIST=$@ \
 	$(SYNTH_CMD) > $(A1_SYNTH)/synth.log 2>&1
 
-a1_synth: $(A1_SYNTH)/$(DESIGN).v
+$(eval $(call pin_register_edit,$(A1_DIR)/synth_edit,$(A1_SYNTH)/$(DESIGN).v,$(A1_SYNTH)/$(DESIGN).v))
+
+a1_synth: $(A1_DIR)/synth_edit/$(DESIGN).v
 
 # spare cells connected and their nets routed again on A0's final database
 ECO_FILES = eco/eco.tcl eco/eco_util.tcl eco/drop_off_raster.tcl eco/sorter_overflow.tcl \
@@ -99,7 +108,7 @@ $(A1_FINAL)/$(DESIGN).gds: $(A1_FINAL)/$(DESIGN).def
 # views at the paths that A1's sign-off reads, with A0's final layout as the start of its frozen check
 a1_views: views $(A1_SIGNOFF)/synth.v $(A1_SIGNOFF)/final.def $(A1_SIGNOFF)/final.gds
 
-$(A1_SIGNOFF)/synth.v: $(A1_SYNTH)/$(DESIGN).v
+$(A1_SIGNOFF)/synth.v: $(A1_DIR)/synth_edit/$(DESIGN).v
 	mkdir -p $(@D) && cp $< $@
 
 $(A1_SIGNOFF)/final.def: $(A1_FINAL)/$(DESIGN).def

@@ -1,7 +1,8 @@
 # metal-only change on a final database: the vid_frame and vid_line_start pin registers leave the
 # clk_pix reset, so that they sample their pins on every edge as the line control's RTL does
 # environment: START_ODB, OUT_DIR, DESIGN_NAME, SDC_FILE, LIB_FILES, PLATFORM_DIR, PROJECT_DIR, and
-# EDIT_ONLY=1 for the netlist edit alone on an unrouted database, written as DEF
+# EDIT_ONLY=1 for the netlist edit alone on an unrouted database, written as DEF and Verilog, which
+# may also start from a synthesized netlist (START_VERILOG with LEF_FILES)
 
 set eco_dir [file dirname [info script]]
 source $eco_dir/eco_util.tcl
@@ -13,7 +14,15 @@ file mkdir $out
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(START_ODB)
+if { [info exists ::env(START_VERILOG)] } {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_verilog $::env(START_VERILOG)
+  link_design $design
+} else {
+  read_db $::env(START_ODB)
+}
 set block [ord::get_db_block]
 set start_cells [llength [$block getInsts]]
 
@@ -84,6 +93,11 @@ foreach { name copy } { frame_pin frame_last line_start_pin line_start_last } {
       set best_distance $distance
     }
   }
+  # before the floorplan splits them, the ties are one net that takes every load
+  if { $best == "" && ![$register isPlaced] } {
+    set best [lindex $ties 0 0]
+    set best_distance 0
+  }
   if { $best == "" } {
     utl::error ECO 43 "no tie-high net has room for [$register getName]"
   }
@@ -112,6 +126,7 @@ utl::info ECO 46 "[llength $touched_names] nets to route again"
 
 if { $edit_only } {
   write_def $out/$design.def
+  write_verilog $out/$design.v
   exit
 }
 

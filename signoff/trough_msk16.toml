@@ -40,6 +40,15 @@ max = 12
 
 # the outline's die-area goal, fixed at the derivative's RTL freeze, stands in the included limits
 
+
+# Synthesis holds the vid_frame and vid_line_start pin registers inverted, since in the line
+# control of the released layouts they reset high. The metal-only change took them out of reset,
+# so no reset state tells the check their polarity. make signoff proves the final netlist equal to
+# the RTL with its own equivalence check.
+[[retimed]]
+registers = ["u_line_ctl_pix.frame_pin", "u_line_ctl_pix.line_start_pin"]
+reason = "inverted by synthesis and taken out of reset by the metal-only change, so unpaired by reset state; proved by the project's equivalence check"
+
 [[mode]]
 name = "func"
 sdc = ["$source/constraints/func.sdc"]

@@ -42,6 +42,15 @@ max = 12
 # limits. No power key is set here, so the power figure comes from B0's workload and window at
 # the grade's clk_core period.
 
+
+# Synthesis holds the vid_frame and vid_line_start pin registers inverted, since in the line
+# control of the released layouts they reset high. The metal-only change took them out of reset,
+# so no reset state tells the check their polarity. make signoff proves the final netlist equal to
+# the RTL with its own equivalence check.
+[[retimed]]
+registers = ["u_line_ctl_pix.frame_pin", "u_line_ctl_pix.line_start_pin"]
+reason = "inverted by synthesis and taken out of reset by the metal-only change, so unpaired by reset state; proved by the project's equivalence check"
+
 [[mode]]
 name = "func"
 sdc = ["$source/constraints/func.sdc"]

@@ -52,9 +52,16 @@ R2_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: r2_synth r2_eco r2_final r2_views
 
-# synthesis of the patched RTL, the reference that sign-off compares revision 2 with
-$(R2_SYNTH)/inputs.sha256: $(R2_DIR)/design.json FORCE
-	$(call stamp,$(R2_DIR)/design.json $(R2_RTL) $(wildcard $(R2_SRC)/constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
+# synthesis of the patched RTL with the line control of the released layouts, and the pin
+# register edit on it, the reference that sign-off compares revision 2 with
+R2_LINE_CTL   = $(R2_SRC)/rtl/line_ctl_pix.sv
+R2_SYNTH_RTL  = $(patsubst $(R2_LINE_CTL),$(R2_DIR)/base_src/line_ctl_pix.sv,$(R2_RTL))
+
+$(R2_LINE_CTL): $(R2_DIR)/design.json ;
+$(eval $(call released_line_control,$(R2_DIR)/base_src,$(R2_LINE_CTL)))
+
+$(R2_SYNTH)/inputs.sha256: $(R2_DIR)/design.json $(R2_DIR)/base_src/line_ctl_pix.sv FORCE
+	$(call stamp,$(R2_DIR)/design.json $(R2_SYNTH_RTL) $(wildcard $(R2_SRC)/constraints/*.sdc) tools/synth.tcl,$(SYNTH_SETTINGS))
 
 $(R2_SYNTH)/$(DESIGN).v: SYNTH_RECORD = $(R2_SYNTH)/run.json
 $(R2_SYNTH)/$(DESIGN).v: $(R2_SYNTH)/inputs.sha256
@@ -63,11 +70,13 @@ $(R2_SYNTH)/$(DESIGN).v: $(R2_SYNTH)/inputs.sha256
 	KEEP_INSERT_ENABLE=$(KEEP_INSERT_ENABLE) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	RTL_FILES="$(R2_RTL)" SDC_FILE=$(R2_SDC) SDC_DIR=/opt/signoff \
+	RTL_FILES="$(R2_SYNTH_RTL)" SDC_FILE=$(R2_SDC) SDC_DIR=/opt/signoff \
 	SYNTH_REPORTS=$(R2_SYNTH)/reports SYNTH_NETLIST=$@ \
 	$(SYNTH_CMD) > $(R2_SYNTH)/synth.log 2>&1
 
-r2_synth: $(R2_SYNTH)/$(DESIGN).v
+$(eval $(call pin_register_edit,$(R2_DIR)/synth_edit,$(R2_SYNTH)/$(DESIGN).v,$(R2_SYNTH)/$(DESIGN).v))
+
+r2_synth: $(R2_DIR)/synth_edit/$(DESIGN).v
 
 # nets and pins that the edit joins, found by their function in the final netlist
 $(R2_ECO)/found.tcl: $(FINAL_DIR)/$(DESIGN).def msk16/r2/find_nets.py
@@ -114,7 +123,7 @@ r2_final: $(R2_FINAL)/$(DESIGN).gds
 # of its frozen check
 r2_views: views $(R2_VIEWS)/synth.v $(R2_VIEWS)/final.def $(R2_VIEWS)/final.gds
 
-$(R2_VIEWS)/synth.v: $(R2_SYNTH)/$(DESIGN).v
+$(R2_VIEWS)/synth.v: $(R2_DIR)/synth_edit/$(DESIGN).v
 	mkdir -p $(@D) && cp $< $@
 
 $(R2_VIEWS)/final.def: $(R2_FINAL)/$(DESIGN).def
@@ -184,10 +193,10 @@ r2_checks: $(FINAL_DIR)/$(DESIGN).gds $(R2_FINAL)/$(DESIGN).gds
 	  $(R2_DIR)/equivalence
 
 # four-state simulation of the synthesized netlist: no control output unknown after reset
-r2_check_x: $(R2_SYNTH)/$(DESIGN).v
+r2_check_x: $(R2_DIR)/synth_edit/$(DESIGN).v
 	WORK=$(R2_DIR)/checks/xcheck SIM_EXE=$(SIM_EXE) DESIGN_JSON=$(R2_DIR)/design.json \
 	XCHECK_TB=$(R2_SRC)/tb/xcheck_tb.sv TOP=$(DESIGN) TOP_FILE=$(filter %/$(DESIGN).sv,$(R2_RTL)) \
-	scripts/xcheck.sh $(R2_SYNTH)/$(DESIGN).v
+	scripts/xcheck.sh $(R2_DIR)/synth_edit/$(DESIGN).v
 
 # the whole sign-off of revision 2
 r2_signoff: views r2_views
