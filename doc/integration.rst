@@ -625,9 +625,18 @@ switcher with  revision 1       1.1       ``build/msk16/handoff``             0x
 =============  ===============  ========  ==================================  ======
 
 ``make handoff`` writes every stepping's views, and ``make signoff`` compares
-B0's abstract and Liberty pins with revision 2's (``scripts/compare_views.py``). Release 1.3.1
-changes only the bench, so every stepping's layout and views are those of
-Release 1.3.
+B0's abstract and Liberty pins with revision 2's (``scripts/compare_views.py``).
+
+From Release 1.3.3 every stepping carries a metal-only change of its
+layout: the reset pins of the vid_frame and vid_line_start pin registers
+move from the pixel reset to tie-high nets, so that a strobe registered on
+the first clk_pix edge after the release of rst_pix_n is taken (Trough-MSK
+block plan, Line control). The base layers of each stepping are those of
+Release 1.3.2, so a chip that already has a stepping's masks takes the
+change on the metal and via masks alone. Ports, pins and outline are
+unchanged, and four nets of the block are routed anew. The chip must take the views of Release 1.3.3 together with the new
+metal masks, and those of an earlier release only with that release's
+masks.
 
 B0's figures (run b0-record, Run record "trough_msk16 stepping B0") differ
 from revision 2's where the chip sees them as follows:
