@@ -136,10 +136,15 @@ elif kind == "bridge_req":
         sys.exit("self-test: the bridge_req flop of the register interface was not found")
     text = text.replace(old, "  always_ff @(posedge clk) begin\n    if (bridge_launch) begin\n")
 elif kind == "netlist":
-    # the flop that drives key_valid gets its reset pin tied off
-    pattern = re.compile(r"(sg13g2_\w*df\w*\s+\S+\s*\((?:(?!\);).)*?\.Q\(key_valid\)(?:(?!\);).)*?\.RESET_B\()"
-                         r"([^()]*?)(\))", re.S)
-    text, count = pattern.subn(lambda match: match.group(1) + "1'b1" + match.group(3), text, count=1)
+    # the flop that drives key_valid gets its reset pin tied off, whatever the order of its pins
+    count = 0
+    for cell in re.finditer(r"sg13g2_\w*df\w*\s+\S+\s*\((?:(?!\);).)*\);", text, re.S):
+        if re.search(r"\.Q\(key_valid\)", cell.group(0)):
+            tied, found = re.subn(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", cell.group(0))
+            if found == 1:
+                text = text[:cell.start()] + tied + text[cell.end():]
+                count += 1
+            break
     if count != 1:
         sys.exit("self-test: no flop with a reset drives key_valid in the netlist")
 open(target, "w").write(text)
