@@ -81,3 +81,10 @@ release-1.3.2-msk16,2026-12-23,640493d,signoff,4,79323,57.1,1.179,2.421,8.485,0.
 release-1.3.2-r2,2026-12-23,640493d,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_3_2.rst
 release-1.3.2-b0,2026-12-23,640493d,signoff,4,82503,58.3,1.228,2.746,8.408,0.000,0.077,0,0,1455416,release_1_3_2.rst
 release-1.3.2-grade,2026-12-23,640493d,signoff,4,82766,58.2,0.247,2.243,8.542,0.000,0.071,0,0,1452961,b0_166_pass.rst
+pin-registers-first,2026-12-24,734898e,signoff,3,63868,57.0,0.935,1.468,8.566,0.000,0.069,0,0,1106080,release_1_3_3.rst
+release-1.3.3-A0,2026-12-24,275913d,signoff,3,63868,57.0,0.935,1.468,8.566,0.000,0.069,0,0,1106080,release_1_3_3.rst
+release-1.3.3-A1,2026-12-24,275913d,signoff,3,63868,57.0,0.935,1.468,8.579,0.000,0.069,0,0,1106080,release_1_3_3.rst
+release-1.3.3-msk16,2026-12-24,275913d,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_3_3.rst
+release-1.3.3-r2,2026-12-24,275913d,signoff,4,79323,57.1,1.179,2.421,8.485,0.000,0.067,0,0,1401016,release_1_3_3.rst
+release-1.3.3-b0,2026-12-24,275913d,signoff,4,82503,58.3,1.228,2.746,8.408,0.000,0.077,0,0,1455416,release_1_3_3.rst
+release-1.3.3-grade,2026-12-24,275913d,signoff,4,82766,58.2,0.247,2.243,8.542,0.000,0.072,0,0,1452961,release_1_3_3.rst
