@@ -1665,6 +1665,18 @@ the cases and the read check above. It must give SIGNOFF PASS for all five
 levels with every own check passing, the range copies included, and the
 final DEFs of Release 1.3.
 
+Release 1.3.3 mends the pin registers of the line control (Line control) at
+every level as a metal-only change of its Release 1.3.2 layout. The flow
+builds each layout from the line control of the released layouts, and a
+script on the final database moves the RESET_B pins of the vid_frame and
+vid_line_start pin registers to the nearest tie-high net with room for a
+load and routes the touched nets again. A1 and revision 2 are their own
+changes on the changed A0 and revision 1. Each level must give SIGNOFF PASS,
+the grade with its pending row alone, with a frozen check against the layout
+before the change (no cell added, removed, resized or moved, at most 12 nets
+rerouted), an empty base-layer XOR against it and its final netlist proved
+equal to the RTL.
+
 trough_msk16 speed grade at 166.7 MHz
 =====================================
 
@@ -1782,6 +1794,6 @@ Release
 The grade is started, not signed off. make signoff runs it after the five
 released levels, never with the release bars, and its sign-off stays SIGNOFF
 OPEN with its pending row until the closure. Its bench will be locked as it
-stands after Release 1.3.2 (tb/, model/, tests/cases/ and the bench patches
+stands after Release 1.3.3 (tb/, model/, tests/cases/ and the bench patches
 of eco/, msk16/, msk16/r2/ and msk16/b0/), and a change that the bench cannot
 pass afterwards is a listed miss.
